@@ -1,0 +1,393 @@
+smr specification
+=================
+
+The smr block recovers the part of a disk sector that lies ahead of the
+secondary sync mark when the forward read channel has missed the primary
+sync mark. It captures the sector's ADC samples at four per core cycle,
+searches backward for the secondary sync mark, and then runs timing
+recovery, equalization and Viterbi detection backward over the stored
+samples at one sample per cycle. Decisions and erasure flags are stored and
+then sent in forward order to the LDPC decoder.
+
+The block is one flat ASAP7 level named ``smr``. It runs on ``core_clk``
+(1.0 GHz, the 4.0 GS/s sample clock divided by four) and ``apb_clk``
+(200 MHz, asynchronous to the core). Ports, registers and the outcome of
+every request that can meet another are given in the interface document
+(doc/interface.rst). This document gives the function, the arithmetic, the
+sequencing, the memories, the floorplan and the clocking.
+
+Top-level parameter
+-------------------
+
+``EQ_TAPS`` sets the equalizer length, from 8 to 14. It changes area only.
+Throughput, latency and the register map do not depend on it, except that
+coefficient registers exist for ``EQ_TAPS`` taps. The value is set from the
+cell count at the first synthesis (see Floorplan).
+
+Fragment sequence
+-----------------
+
+A fragment is one recovery of one captured sector. It runs in these phases.
+
+#. Capture. While captures are enabled and no capture is held, a rising
+   edge of the registered read gate ``fe_gate`` starts a capture. Every
+   registered group with ``fe_valid`` high while the gate is high is
+   stored, up to 20,480 samples. Groups beyond that are dropped. When the
+   gate falls, the capture is held if ``fe_sm1_miss`` was high in any cycle
+   of the gate, and discarded otherwise. A held capture raises the HELD
+   interrupt cause.
+#. Start. Software writes START. START acts only on a held capture.
+   DISCARD drops a held capture without processing it.
+#. Search. The correlator scans the search window backward and reports the
+   mark position and phase, or ends the fragment with the no-mark status.
+#. Detection. The loops restart at the mark and run backward to sample 0,
+   one step a cycle, followed by a flush of the survivor registers.
+   Decisions are written to D1 and D0 from the top down.
+#. Drain. The decisions are read upward and sent on the link, 16 decisions
+   and 16 flags a beat. The fragment ends when the decoder accepts the last
+   beat, and the DONE interrupt cause is raised.
+
+A new read gate is refused from the end of a held capture until its
+fragment ends or it is discarded. A refused gate increments the saturating
+REFUSED count and does not touch the sample memories. The start command
+therefore always acts on the capture that raised HELD.
+
+Sample numbering
+----------------
+
+The captured samples are numbered 0 to N-1 in the order received, so sample
+0 is the oldest. N is always a multiple of four. Sample i is in memory S(i /
+4096), word (i mod 4096) / 16, bits 8(i mod 16) + 7 down to 8(i mod 16). The
+capture writes a word when its 16 samples are complete, and the last,
+partial word when the gate falls. Lanes of that word beyond N-1 are written
+as zero.
+
+Every read of the captured samples, by the search and by the detection path,
+returns zero for a position outside 0 to N-1. This is written x[p] below.
+
+Search
+------
+
+The mark template is MARK, a 30-bit register. Bit j gives the sign of the
+ideal mark sample at offset j from the mark's first sample (1 for +1, 0 for
+-1). The mark length M is 30 samples. The correlation at position p is
+
+   c[p] = sum over j = 0 to 29 of (MARK[j] ? x[p + j] : -x[p + j])
+
+which is a 13-bit signed value.
+
+The window is clipped so that the whole mark lies inside the capture. Its
+top is T = N - M, or the SM2 hint position if the forward channel reported
+one and it is lower than N - M. Its bottom is max(0, T - LEN + 1), with LEN
+from SEARCH_LEN (values above 1,024 act as 1,024). The window is empty when
+N < M or LEN is 0, and the fragment then ends with no mark.
+
+The positions are scanned from the top down, one a cycle. The peak is the
+first position in scan order with the strictly largest c[p], so a tie goes
+to the higher position. If the peak value is below SEARCH_THRESH (13-bit
+signed compare), the fragment ends with no mark and nothing is sent on the
+link. The correlator also computes c[T + 1] and c[bottom - 1] (still with
+x = 0 outside the capture), which serve only as neighbours.
+
+The phase f of the mark is found from the peak P and its neighbours:
+
+   num = c[P + 1] - c[P - 1]
+   den = 2 x (2 c[P] - c[P - 1] - c[P + 1])
+
+If den is zero or negative, f = 0. Otherwise q = floor(32 |num| / den),
+limited to 16, and f = q for num >= 0 or -q for num < 0, then limited to
+-16 to 15. f is a 5-bit two's complement value. The quotient is formed by a
+restoring division over six cycles after the scan.
+
+Detection path
+--------------
+
+Detection runs in steps k = 0, 1, 2 and so on, one a cycle without stall.
+Each step moves backward in time by about one sample.
+
+Phase accumulator
+~~~~~~~~~~~~~~~~~
+
+The timing position tau is a 32-bit signed value in units of 2^-16 sample.
+Its integer part I = tau >> 16 (arithmetic) selects the samples, and its
+phase phi = tau[15:11] (0 to 31) selects the interpolator table row.
+
+   tau(0)   = ((P - 1) << 16) + (f << 11)
+   tau(k+1) = tau(k) - 65536 - adj(k - 10)
+
+with adj(m) = 0 for m < 0. Since |adj| is at most 32,767, I moves down by
+zero, one or two samples a step.
+
+Step k is a decision step while I(k) >= 0. The number of decisions K is the
+first k with I(k) < 0. K is 0 when the mark starts at sample 0.
+
+Interpolator
+~~~~~~~~~~~~
+
+   s(k) = sum over j = 0 to 7 of h[phi(k)][j] x x[I(k) - 3 + j]
+   y(k) = sat8((s(k) + 64) >> 7)
+
+sat8 limits a value to -128 to 127, and >> is arithmetic. The table h is a
+fixed 32 x 8 table of 9-bit signed coefficients with seven fraction bits,
+given under Interpolator table.
+
+Gain
+~~~~
+
+The gain g is a 20-bit unsigned register in units of 2^-16 (1.0 is 65,536).
+The multiply uses its upper twelve bits gm = g[19:8] (1.0 is 256).
+
+   u(k) = sat8((y(k) x gm(k) + 128) >> 8)
+   g(0) = GAIN_INIT << 8
+   g(k+1) = clamp(g(k) - ((eg(k - 6) x 16) >> KG), 0, 2^20 - 1)
+
+with eg(m) = 0 for m < 0, and KG from LOOP_CFG.
+
+Equalizer
+~~~~~~~~~
+
+The equalizer is a finite impulse response filter of EQ_TAPS taps with
+10-bit signed coefficients C[i] (eight fraction bits). C[i] is the
+coefficient that the forward equalizer would apply to the sample i places
+older. Running backward, the order is reversed:
+
+   e(k) = sum over j = 0 to EQ_TAPS - 1 of C[EQ_TAPS - 1 - j] x u(k - j)
+   z(k) = sat8(round(e(k) / 256))
+
+with u(m) = 0 for m < 0. round gives the nearest integer, with ties away
+from zero: (e + 128) >> 8 for e >= 0, and -((-e + 128) >> 8) for e < 0.
+
+Slicer, gain and timing errors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The equalizer targets the partial response 1 + 2D + D^2 with a level unit of
+16, so its ideal outputs are -64, -32, 0, 32 and 64.
+
+   q(k)  = clamp((z(k) + 16) >> 5, -2, 2)
+   v(k)  = 32 q(k)
+   eg(k) = z(k) - v(k) for v(k) > 0, v(k) - z(k) for v(k) < 0, else 0
+   te(k) = z(k) q(k-1) - z(k-1) q(k)
+
+with z(-1) = q(-1) = 0. te is the Mueller and Muller timing error, 11 bits
+signed.
+
+Loop filter
+~~~~~~~~~~~
+
+The loop is second order. Both gains are shifts (KP and KI from LOOP_CFG).
+The integrator i is 24 bits signed in units of 2^-24 sample.
+
+   adj(k) = clamp((te(k) << KP) + (i(k) >> 8), -32767, 32767)
+   i(0)   = 0
+   i(k+1) = clamp(i(k) + (te(k) << KI), -2^23, 2^23 - 1)
+
+Loop latency
+~~~~~~~~~~~~
+
+Step k enters the interpolator in cycle k after the detection start. The
+pipeline below gives the delays in the recurrences above exactly. The phase
+update of cycle k + 10 produces tau(k + 11) from adj(k), and the gain update
+of cycle k + 9 produces the gain that step k + 7 uses in cycle k + 10.
+
+===============================================  ======  ==============
+Stage                                            Cycles  Cycle of step k
+===============================================  ======  ==============
+interpolator: window and phase select            1       k
+interpolator: products                           1       k + 1
+interpolator: sum, round, saturate               1       k + 2
+gain: multiply                                   1       k + 3
+gain: round and saturate                         1       k + 4
+equalizer: products                              1       k + 5
+equalizer: compression                           1       k + 6
+equalizer: final add, round, saturate            1       k + 7
+slicer, gain error, timing error                 1       k + 8
+loop filter, gain update                         1       k + 9
+phase accumulator update                         1       k + 10
+===============================================  ======  ==============
+
+The loop closes in 11 cycles from the interpolator input to the phase
+update, against the bound of 14. The equalizer keeps three cycles for every
+EQ_TAPS from 8 to 14.
+
+Branch metrics
+~~~~~~~~~~~~~~
+
+The branch metrics are noise predictive. A two-tap predictor whitens the
+equalizer output, and each of the 32 branches compares the result with its
+own target.
+
+   w(k)  = z(k) - ((P1 x z(k-1) + P2 x z(k-2) + 16) >> 5)
+   d     = w(k) - BM_TARGET[b]
+   bm(k, b) = 255 if |d| > 127, else min(255, (d x d) >> BMS)
+
+with z(-1) = z(-2) = 0, P1 and P2 6-bit signed (five fraction bits), and
+BMS from BM_CFG. The branch index b is the 5-bit value {b(k), b(k-1),
+b(k-2), b(k-3), b(k-4)} of detected bits in step order, b(k) in bit 4. The
+reset targets are 16 (a0 + 2 a1 + a2), with a0, a1, a2 the bits 4, 3 and 2
+of b taken as +1 for 1 and -1 for 0. Software sets the targets that match
+P1 and P2.
+
+The default BMS of 6 keeps the metric of every in-range difference (|d| at
+most 80) at or under 100, inside the bound of 102 that the compare needs.
+Larger differences saturate at 255.
+
+Add-compare-select
+~~~~~~~~~~~~~~~~~~
+
+The detector has 16 states. The state after step k is s = {b(k), b(k-1),
+b(k-2), b(k-3)}. The predecessors of state s are {s[2:0], e} for e = 0 and
+1, and the branch from predecessor e into s has index b = {s, e}.
+
+   cand(e) = (pm(s[2:0], e) + bm(k, {s, e})) mod 1024
+   dec(s)  = 1 if ((cand(0) - cand(1)) mod 1024) is in 1 to 511, else 0
+   pm'(s)  = cand(dec(s))
+
+The path metrics pm are 10 bits and wrap. All start at zero. The compare is
+the sign of the 10-bit difference of the wrapped candidates in every case,
+in the model and the RTL alike. It picks the smaller true sum while
+(4 + 1) x the largest branch metric is at most 511.
+
+Survivors
+~~~~~~~~~
+
+The survivors are kept by register exchange, 32 bits for each state. The
+decision bits of a step are registered, and the survivor update uses them
+one cycle later.
+
+   surv'(s) = {surv({s[2:0], dec(s)})[30:0], s[3]}
+
+After the update for step k, bit 31 of the survivor of state 0 is the
+decision for step k - 31. All survivors start at zero.
+
+Erasure flags
+~~~~~~~~~~~~~
+
+The flag of step k is 1 when |z(k)| >= ERASE_TH (BM_CFG). The flag travels
+with its step through a delay line, so it leaves the detector together with
+the decision of the same step.
+
+End of detection
+~~~~~~~~~~~~~~~~
+
+The detection path keeps running after step K - 1 with x = 0 below sample
+0, for 31 more steps, so that every decision of steps 0 to K - 1 leaves the
+survivors. Decisions of steps K and later are not written.
+
+Writeback and drain
+-------------------
+
+The decision memory is D0 (words 0 to 255) and D1 (words 256 to 511), 512
+words in all. Each word holds four link beats, beat j in bits 32j + 31 down
+to 32j, and each beat holds 16 decisions in bits 15:0 and their flags in
+bits 31:16, the earliest decision in bit 0.
+
+Decisions arrive latest first. Decision r of the fragment (r = 0 for step 0)
+goes to word 511 - r / 64 at lane 63 - (r mod 64), where lane l is beat l /
+16, bit l mod 16. The writeback writes a word every 64 decisions. After
+decision K - 1 it writes the last, partial word, with the lanes below the
+last decision filled with decision 0 and flag 1.
+
+The drain starts at the lowest written word and reads upward. The first
+beat sent is the one that holds decision K - 1, so the stream has
+ceil(K / 16) beats, and (16 - K mod 16) mod 16 padded lanes at the start of
+the first beat. ldpc_last marks the beat that holds decision 0, which is
+beat 3 of word 511. With K = 0 nothing is sent and the fragment ends at
+once.
+
+Units
+-----
+
+============================  ===========================================================  =========
+Module                        Function                                                     Place
+============================  ===========================================================  =========
+smr                           top: ports, reset synchronizers, SRAMs and their port muxes  
+smr_capture                   fe_* port registers, capture, packing, N, hint, refusals     north
+smr_search                    own reverse read, correlator, peak, phase division           centre
+smr_reverse_reader            sample window for the interpolator, 0, 1 or 2 samples a step centre
+smr_interpolator              8-tap, 32-phase interpolator                                 centre
+smr_gain                      gain multiply and gain register                              centre
+smr_equalizer                 reversed FIR, coefficient registers                          centre
+smr_timing_loop               slicer, errors, loop filter, phase accumulator               centre
+smr_branch_metric             predictor, 32 branch metrics, erasure flag                   east
+smr_viterbi                   add-compare-select, survivors, flag delay line               east
+smr_writeback                 packing and D0/D1 writes from the top down                   south
+smr_link                      D0/D1 reads upward, skid buffer, ldpc_* port registers       south
+smr_control                   fragment sequence, CTRL, STATUS, IRQ registers               centre
+smr_regs                      core side of the crossing, register bus, read data           west
+smr_apb_bridge                APB3 bridge, apb_* port registers                            west
+smr_sram                      fakeram_256x128 with chip enable held low in scan shift      
+smr_clock_gate                ICG cell, test enable on scan_en                             
+smr_sync                      synchronizer of a given number of stages                     
+smr_reset_sync                reset synchronizer with the test-mode bypass                 
+============================  ===========================================================  =========
+
+Every unit takes core_clk as ``clk``, the synchronized core reset as ``rst``
+(active high, synchronous) and ``scan_en``. Register groups with an enable
+sit behind an smr_clock_gate whose enable includes ``rst``. Port registers
+are free-running.
+
+Register bus
+~~~~~~~~~~~~
+
+smr_regs drives the register bus in the core domain. ``rb_write`` and
+``rb_read`` are one-cycle pulses, with the word address ``rb_addr[9:0]``
+(paddr[11:2]) and ``rb_wdata[31:0]`` valid in that cycle. Each unit that
+holds registers decodes its own addresses. It registers its read data
+``rb_rdata[31:0]`` in the cycle of ``rb_read``, as zero for an address that
+is not its own, and holds it until the next ``rb_read``. smr_regs ORs the
+units' read data in the next cycle into the read-data holding register and
+then raises the acknowledge.
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+=====================  =================  ==================  ==========================================================
+Signal                 From               To                  Meaning
+=====================  =================  ==================  ==========================================================
+cap_arm                smr_control        smr_capture         idle and ENABLE: a rising gate may start a capture
+frag_busy              smr_control        smr_capture         held, search, detect or drain: a rising gate is refused
+cap_held               smr_capture        smr_control         pulse: gate fell with the miss seen
+cap_active             smr_capture        smr_control         capture in progress
+cap_count[14:0]        smr_capture        search, reader      N
+hint_valid, hint[14:0] smr_capture        smr_search          SM2 hint
+search_start           smr_control        smr_search          pulse
+search_done            smr_search         smr_control         pulse, with found, pos[14:0] and phase[4:0] valid
+det_start, tau0[31:0]  smr_control        detection path      pulse: reset the loops and histories, load tau(0)
+det_run                smr_control        detection path      level: the detection path steps every cycle
+eq_valid, eq_z[7:0]    smr_equalizer      smr_branch_metric   z(k) of a step
+eq_tail                smr_timing_loop    smr_branch_metric   the step has I(k) < 0, aligned with z(k)
+wb_done                smr_writeback      smr_control         pulse: the last word is written; K is valid
+dec_count[15:0]        smr_writeback      smr_link            K
+link_done              smr_link           smr_control         pulse: the last beat was accepted, or K = 0
+=====================  =================  ==================  ==========================================================
+
+The five sample SRAMs are written by smr_capture and read by smr_search and
+smr_reverse_reader, and D0 and D1 are written by smr_writeback and read by
+smr_link. Each requester drives its own chip enables, write enable, address
+and data, and the top ORs the chip enables and selects the address of the
+requester whose enable is high. The phases never overlap, so no SRAM sees
+two requesters in one cycle. Read data is valid in the cycle after the read
+and is registered by the requester then.
+
+Throughput
+----------
+
+The worst fragment is a full capture (N = 20,480) with a 1,024-position
+window and the link always ready.
+
+==========================================  ===================
+Phase                                       Cycles
+==========================================  ===================
+search (window, neighbours, pipeline)       about 1,070
+division of the phase                       6
+detection (K steps, flush, pipeline)        up to 20,583 + 50
+drain (one beat a cycle)                    up to 1,287 + 5
+==========================================  ===================
+
+The total is about 23,000 against the limit of 24,000 cycles from the start
+command. The workload run of the testbench measures it.
+
+Interpolator table
+------------------
+
+To be typed in with its derivation.
