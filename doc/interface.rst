@@ -8,36 +8,36 @@ specification (doc/specification.rst).
 Ports
 -----
 
-=================  ===  =====  =========  ====  =============================================
-Port               Dir  Width  Clock      Edge  Use
-=================  ===  =====  =========  ====  =============================================
-core_clk           in   1                 west  core clock, 1.0 GHz
-core_rst_n         in   1      async      west  core reset, active low
-apb_clk            in   1                 west  APB clock, 200 MHz
-apb_rst_n          in   1      async      west  APB reset (PRESETn), active low
-apb_psel           in   1      apb_clk    west  APB select
-apb_penable        in   1      apb_clk    west  APB enable
-apb_pwrite         in   1      apb_clk    west  APB write
-apb_paddr          in   12     apb_clk    west  byte address
-apb_pwdata         in   32     apb_clk    west  write data
-apb_prdata         out  32     apb_clk    west  read data
-apb_pready         out  1      apb_clk    west  transfer done
-apb_pslverr        out  1      apb_clk    west  transfer failed
-apb_irq            out  1      apb_clk    west  interrupt, level
-fe_valid           in   1      core_clk   north four samples are valid
-fe_sample          in   32     core_clk   north four 8-bit samples, oldest in bits 7:0
-fe_gate            in   1      core_clk   north sector read gate
-fe_sm1_miss        in   1      core_clk   north primary sync mark missed
-fe_sm2_found       in   1      core_clk   north secondary sync mark found in this group
-ldpc_valid         out  1      core_clk   south beat valid
-ldpc_ready         in   1      core_clk   south decoder accepts the beat
-ldpc_data          out  32     core_clk   south decisions in 15:0, flags in 31:16
-ldpc_last          out  1      core_clk   south last beat of a fragment
-scan_en            in   1                 west  scan shift enable
-test_mode          in   1                 west  test mode
-scan_in            in   8                 west  scan chain inputs
-scan_out           out  8                 west  scan chain outputs
-=================  ===  =====  =========  ====  =============================================
+=================  ===  =====  =========  =====  =============================================
+Port               Dir  Width  Clock      Edge   Use
+=================  ===  =====  =========  =====  =============================================
+core_clk           in   1                 west   core clock, 1.0 GHz
+core_rst_n         in   1      async      west   core reset, active low
+apb_clk            in   1                 west   APB clock, 200 MHz
+apb_rst_n          in   1      async      west   APB reset (PRESETn), active low
+apb_psel           in   1      apb_clk    west   APB select
+apb_penable        in   1      apb_clk    west   APB enable
+apb_pwrite         in   1      apb_clk    west   APB write
+apb_paddr          in   12     apb_clk    west   byte address
+apb_pwdata         in   32     apb_clk    west   write data
+apb_prdata         out  32     apb_clk    west   read data
+apb_pready         out  1      apb_clk    west   transfer done
+apb_pslverr        out  1      apb_clk    west   transfer failed
+apb_irq            out  1      apb_clk    west   interrupt, level
+fe_valid           in   1      core_clk   north  four samples are valid
+fe_sample          in   32     core_clk   north  four 8-bit samples, oldest in bits 7:0
+fe_gate            in   1      core_clk   north  sector read gate
+fe_sm1_miss        in   1      core_clk   north  primary sync mark missed
+fe_sm2_found       in   1      core_clk   north  secondary sync mark found in this group
+ldpc_valid         out  1      core_clk   south  beat valid
+ldpc_ready         in   1      core_clk   south  decoder accepts the beat
+ldpc_data          out  32     core_clk   south  decisions in 15:0, flags in 31:16
+ldpc_last          out  1      core_clk   south  last beat of a fragment
+scan_en            in   1                 west   scan shift enable
+test_mode          in   1                 west   test mode
+scan_in            in   8                 west   scan chain inputs
+scan_out           out  8                 west   scan chain outputs
+=================  ===  =====  =========  =====  =============================================
 
 Every input of the core_clk and apb_clk groups is registered in a
 free-running flop at the port, and every output comes from one. The core
@@ -55,7 +55,7 @@ any cycle, back to back or with gaps.
 =============================================  =========================================================
 Condition                                      Outcome
 =============================================  =========================================================
-fe_gate rises while idle and ENABLE is 1       a capture starts; N is set to 0
+fe_gate rises while idle and ENABLE is 1       a capture starts; N and SM2_HINT are set to 0
 fe_valid high while capturing                  the group is stored as samples N to N+3; N grows by 4
 fe_valid high with N = 20,480                  the group is dropped
 fe_sm2_found and fe_valid high, capturing      first such group only: SM2_HINT = its first sample
@@ -145,7 +145,7 @@ also during a fragment, and take effect from that cycle.
 ============  ===============  ======  ================================================  =====================
 Offset        Name             Access  Fields                                            Reset
 ============  ===============  ======  ================================================  =====================
-0x000         CTRL             RW      0: ENABLE. 4: START, 5: DISCARD (write 1, read 0)  0
+0x000         CTRL             RW      0 ENABLE, 4 START, 5 DISCARD (write 1, read 0)    0
 0x004         STATUS           RO      2:0 STATE, 8 LAST_DONE, 9 LAST_NOMARK              0
 0x008         IRQ_STATUS       W1C     0 HELD, 1 DONE, 2 NOMARK                           0
 0x00C         IRQ_ENABLE       RW      2:0, one bit for each cause                        0
@@ -163,13 +163,14 @@ Offset        Name             Access  Fields                                   
 0x044         LOOP_CFG         RW      2:0 KP, 6:4 KI, 11:8 KG                            see below
 0x048         BM_CFG           RW      3:0 BMS, 15:8 ERASE_TH                             BMS 6, ERASE_TH 127
 0x04C         NP_COEF          RW      5:0 P1, 13:8 P2, signed                            0
+0x050         LOOP_FREQ        RW      23:0 initial integrator i(0), signed               0
 0x080-0x0FC   BM_TARGET[b]     RW      7:0 target of branch b, signed                     see specification
 0x100-0x134   EQ_COEF[i]       RW      9:0 coefficient C[i], signed                       256 for i = EQ_TAPS/2
 ============  ===============  ======  ================================================  =====================
 
 BM_TARGET[b] is at 0x080 + 4b, and EQ_COEF[i] at 0x100 + 4i for i below
 EQ_TAPS. Addresses of taps at or above EQ_TAPS read as zero. The reset
-values of LOOP_CFG are KP = 3, KI = 2 and KG = 2.
+values of LOOP_CFG are KP = 6, KI = 7 and KG = 2.
 
 STATE is 0 idle, 1 capture, 2 held, 3 search, 4 detect and 5 drain.
 LAST_DONE and LAST_NOMARK give the outcome of the last fragment, and both are

@@ -77,8 +77,9 @@ ideal mark sample at offset j from the mark's first sample (1 for +1, 0 for
 which is a 13-bit signed value.
 
 The window is clipped so that the whole mark lies inside the capture. Its
-top is T = N - M, or the SM2 hint position if the forward channel reported
-one and it is lower than N - M. Its bottom is max(0, T - LEN + 1), with LEN
+top is T = N - M, or the SM2 hint position plus 3 (the last sample of the
+reported group) if the forward channel reported one and that is lower than
+N - M. Its bottom is max(0, T - LEN + 1), with LEN
 from SEARCH_LEN (values above 1,024 act as 1,024). The window is empty when
 N < M or LEN is 0, and the fragment then ends with no mark.
 
@@ -86,7 +87,8 @@ The positions are scanned from the top down, one a cycle. The peak is the
 first position in scan order with the strictly largest c[p], so a tie goes
 to the higher position. If the peak value is below SEARCH_THRESH (13-bit
 signed compare), the fragment ends with no mark and nothing is sent on the
-link. The correlator also computes c[T + 1] and c[bottom - 1] (still with
+link. When a fragment ends with no mark, MARK_POS, MARK_PHASE, MARK_PEAK and
+DECISIONS are set to zero. The correlator also computes c[T + 1] and c[bottom - 1] (still with
 x = 0 outside the capture), which serve only as neighbours.
 
 The phase f of the mark is found from the peak P and its neighbours:
@@ -94,10 +96,11 @@ The phase f of the mark is found from the peak P and its neighbours:
    num = c[P + 1] - c[P - 1]
    den = 2 x (2 c[P] - c[P - 1] - c[P + 1])
 
-If den is zero or negative, f = 0. Otherwise q = floor(32 |num| / den),
+If den is zero or negative, f = 0. Otherwise q = floor(32 abs(num) / den),
 limited to 16, and f = q for num >= 0 or -q for num < 0, then limited to
 -16 to 15. f is a 5-bit two's complement value. The quotient is formed by a
-restoring division over six cycles after the scan.
+restoring division over six cycles after the scan, which gives q = 16
+whenever 32 abs(num) >= 16 den.
 
 Detection path
 --------------
@@ -112,14 +115,18 @@ The timing position tau is a 32-bit signed value in units of 2^-16 sample.
 Its integer part I = tau >> 16 (arithmetic) selects the samples, and its
 phase phi = tau[15:11] (0 to 31) selects the interpolator table row.
 
-   tau(0)   = ((P - 1) << 16) + (f << 11)
+   tau(0)   = ((P - 1 + 4) << 16) + (f << 11)
    tau(k+1) = tau(k) - 65536 - adj(k - 10)
 
-with adj(m) = 0 for m < 0. Since |adj| is at most 32,767, I moves down by
+with adj(m) = 0 for m < 0. Since abs(adj) is at most 32,767, I moves down by
 zero, one or two samples a step.
 
-Step k is a decision step while I(k) >= 0. The number of decisions K is the
-first k with I(k) < 0. K is 0 when the mark starts at sample 0.
+The first four steps run over the start of the mark, so that the equalizer
+and the predictor hold real samples when the first decision is made. They
+are not decisions. Step k is a decision step for k >= 4 while I(k) >= 0,
+and decision r of the fragment is step r + 4. The number of decisions K is
+the first k with I(k) < 0, less four, and at least zero. K is 0 when the
+mark starts at sample 0.
 
 Interpolator
 ~~~~~~~~~~~~
@@ -178,8 +185,17 @@ The loop is second order. Both gains are shifts (KP and KI from LOOP_CFG).
 The integrator i is 24 bits signed in units of 2^-24 sample.
 
    adj(k) = clamp((te(k) << KP) + (i(k) >> 8), -32767, 32767)
-   i(0)   = 0
+   i(0)   = LOOP_FREQ
    i(k+1) = clamp(i(k) + (te(k) << KI), -2^23, 2^23 - 1)
+
+LOOP_FREQ presets the integrator with the frequency offset that the forward
+channel's timing loop reports. For a sample period of 1 + e bit periods it is
+2^24 (1 / (1 + e) - 1), rounded to the nearest integer. Without the
+preset, the integrator must acquire the offset during the first 256
+decisions, and it can slip there. In the model run of 100 fragments of 4,096
+samples for each of phases 0 and 31 (KP = 6, KI = 7, KG = 2), 13 of 200
+fragments slipped at +0.5% and 4 of 200 at -0.5%, and none slipped with the
+preset.
 
 Loop latency
 ~~~~~~~~~~~~
@@ -218,7 +234,7 @@ own target.
 
    w(k)  = z(k) - ((P1 x z(k-1) + P2 x z(k-2) + 16) >> 5)
    d     = w(k) - BM_TARGET[b]
-   bm(k, b) = 255 if |d| > 127, else min(255, (d x d) >> BMS)
+   bm(k, b) = 255 if abs(d) > 127, else min(255, (d x d) >> BMS)
 
 with z(-1) = z(-2) = 0, P1 and P2 6-bit signed (five fraction bits), and
 BMS from BM_CFG. The branch index b is the 5-bit value {b(k), b(k-1),
@@ -227,7 +243,7 @@ reset targets are 16 (a0 + 2 a1 + a2), with a0, a1, a2 the bits 4, 3 and 2
 of b taken as +1 for 1 and -1 for 0. Software sets the targets that match
 P1 and P2.
 
-The default BMS of 6 keeps the metric of every in-range difference (|d| at
+The default BMS of 6 keeps the metric of every in-range difference (abs(d) at
 most 80) at or under 100, inside the bound of 102 that the compare needs.
 Larger differences saturate at 255.
 
@@ -262,16 +278,19 @@ decision for step k - 31. All survivors start at zero.
 Erasure flags
 ~~~~~~~~~~~~~
 
-The flag of step k is 1 when |z(k)| >= ERASE_TH (BM_CFG). The flag travels
+The flag of step k is 1 when abs(z(k)) >= ERASE_TH (BM_CFG). ERASE_TH is
+unsigned, and abs(z(k)) is 128 for z(k) = -128. The flag travels
 with its step through a delay line, so it leaves the detector together with
 the decision of the same step.
 
 End of detection
 ~~~~~~~~~~~~~~~~
 
-The detection path keeps running after step K - 1 with x = 0 below sample
-0, for 31 more steps, so that every decision of steps 0 to K - 1 leaves the
-survivors. Decisions of steps K and later are not written.
+The detection path keeps running after the last decision step with x = 0
+below sample 0, for 31 more steps, so that every decision leaves the
+survivors. Outputs of steps 0 to 3, and of steps after the last decision
+step, are not written. When K is 0 there is no decision step, and the 31
+flush steps follow step 3.
 
 Writeback and drain
 -------------------
@@ -281,7 +300,7 @@ words in all. Each word holds four link beats, beat j in bits 32j + 31 down
 to 32j, and each beat holds 16 decisions in bits 15:0 and their flags in
 bits 31:16, the earliest decision in bit 0.
 
-Decisions arrive latest first. Decision r of the fragment (r = 0 for step 0)
+Decisions arrive latest first. Decision r of the fragment (r = 0 for step 4)
 goes to word 511 - r / 64 at lane 63 - (r mod 64), where lane l is beat l /
 16, bit l mod 16. The writeback writes a word every 64 decisions. After
 decision K - 1 it writes the last, partial word, with the lanes below the
@@ -303,7 +322,7 @@ Module                        Function                                          
 smr                           top: ports, reset synchronizers, SRAMs and their port muxes  
 smr_capture                   fe_* port registers, capture, packing, N, hint, refusals     north
 smr_search                    own reverse read, correlator, peak, phase division           centre
-smr_reverse_reader            sample window for the interpolator, 0, 1 or 2 samples a step centre
+smr_reverse_reader            sample window, moving 0, 1 or 2 samples a step               centre
 smr_interpolator              8-tap, 32-phase interpolator                                 centre
 smr_gain                      gain multiply and gain register                              centre
 smr_equalizer                 reversed FIR, coefficient registers                          centre
@@ -341,25 +360,25 @@ then raises the acknowledge.
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
 
-=====================  =================  ==================  ==========================================================
-Signal                 From               To                  Meaning
-=====================  =================  ==================  ==========================================================
-cap_arm                smr_control        smr_capture         idle and ENABLE: a rising gate may start a capture
-frag_busy              smr_control        smr_capture         held, search, detect or drain: a rising gate is refused
-cap_held               smr_capture        smr_control         pulse: gate fell with the miss seen
-cap_active             smr_capture        smr_control         capture in progress
-cap_count[14:0]        smr_capture        search, reader      N
-hint_valid, hint[14:0] smr_capture        smr_search          SM2 hint
-search_start           smr_control        smr_search          pulse
-search_done            smr_search         smr_control         pulse, with found, pos[14:0] and phase[4:0] valid
-det_start, tau0[31:0]  smr_control        detection path      pulse: reset the loops and histories, load tau(0)
-det_run                smr_control        detection path      level: the detection path steps every cycle
-eq_valid, eq_z[7:0]    smr_equalizer      smr_branch_metric   z(k) of a step
-eq_tail                smr_timing_loop    smr_branch_metric   the step has I(k) < 0, aligned with z(k)
-wb_done                smr_writeback      smr_control         pulse: the last word is written; K is valid
-dec_count[15:0]        smr_writeback      smr_link            K
-link_done              smr_link           smr_control         pulse: the last beat was accepted, or K = 0
-=====================  =================  ==================  ==========================================================
+=======================  =================  ==================  ==========================================================
+Signal                   From               To                  Meaning
+=======================  =================  ==================  ==========================================================
+cap_arm                  smr_control        smr_capture         idle and ENABLE: a rising gate may start a capture
+frag_busy                smr_control        smr_capture         held, search, detect or drain: a rising gate is refused
+cap_held                 smr_capture        smr_control         pulse: gate fell with the miss seen
+cap_active               smr_capture        smr_control         capture in progress
+cap_count[14:0]          smr_capture        search, reader      N
+hint_valid, hint[14:0]   smr_capture        smr_search          SM2 hint
+search_start             smr_control        smr_search          pulse
+search_done              smr_search         smr_control         pulse, with found, pos[14:0] and phase[4:0] valid
+det_start, tau0[31:0]    smr_control        detection path      pulse: reset the loops and histories, load tau(0)
+det_run                  smr_control        detection path      level: the detection path steps every cycle
+eq_valid, eq_z[7:0]      smr_equalizer      smr_branch_metric   z(k) of a step
+eq_tail                  smr_timing_loop    smr_branch_metric   the step has I(k) < 0, aligned with z(k)
+wb_done                  smr_writeback      smr_control         pulse: the last word is written; K is valid
+dec_count[15:0]          smr_writeback      smr_link            K
+link_done                smr_link           smr_control         pulse: the last beat was accepted, or K = 0
+=======================  =================  ==================  ==========================================================
 
 The five sample SRAMs are written by smr_capture and read by smr_search and
 smr_reverse_reader, and D0 and D1 are written by smr_writeback and read by
@@ -380,7 +399,7 @@ Phase                                       Cycles
 ==========================================  ===================
 search (window, neighbours, pipeline)       about 1,070
 division of the phase                       6
-detection (K steps, flush, pipeline)        up to 20,583 + 50
+detection (pre-roll, K, flush, pipeline)    up to 20,587 + 50
 drain (one beat a cycle)                    up to 1,287 + 5
 ==========================================  ===================
 
@@ -390,4 +409,49 @@ command. The workload run of the testbench measures it.
 Interpolator table
 ------------------
 
-To be typed in with its derivation.
+Row phi of the table interpolates at the fraction mu = phi / 32 of a sample
+past x[I]. Tap j sits at t = j - 3 - mu and takes the windowed sinc value
+sinc(t) x 0.5 (1 + cos(pi t / 4)). Each row is normalized to a sum of 1,
+scaled by 128 and rounded to nearest, and the residue is added to the
+largest tap (the lower one where two are equal), so every row sums to
+exactly 128 and row 0 is the unit impulse at tap 3. The table and the reset
+values of BM_TARGET are generated by model/gen_tables.py into the functions
+interp_coef(phase, tap) and bm_target_reset(branch) of the package
+smr_tables_pkg.
+
+===  ==  ==  ===  ===  ===  ===  ==  ==
+phi  h0  h1   h2   h3   h4   h5  h6  h7
+===  ==  ==  ===  ===  ===  ===  ==  ==
+  0   0   0    0  128    0    0   0   0
+  1   0   1   -3  127    4   -1   0   0
+  2   0   2   -6  127    7   -2   0   0
+  3   0   3   -9  125   11   -3   1   0
+  4  -1   3  -11  125   16   -5   1   0
+  5  -1   4  -13  123   20   -6   1   0
+  6  -1   4  -15  120   25   -7   2   0
+  7  -1   5  -17  117   30   -8   2   0
+  8  -1   5  -18  115   35  -10   2   0
+  9  -1   5  -19  111   40  -11   3   0
+ 10  -1   6  -19  105   46  -12   3   0
+ 11  -1   6  -20  103   51  -14   3   0
+ 12  -1   6  -20   97   57  -15   4   0
+ 13  -1   6  -20   93   62  -16   4   0
+ 14  -1   5  -20   90   67  -17   4   0
+ 15   0   5  -19   82   73  -18   5   0
+ 16   0   5  -19   78   78  -19   5   0
+ 17   0   5  -18   73   82  -19   5   0
+ 18   0   4  -17   67   90  -20   5  -1
+ 19   0   4  -16   62   93  -20   6  -1
+ 20   0   4  -15   57   97  -20   6  -1
+ 21   0   3  -14   51  103  -20   6  -1
+ 22   0   3  -12   46  105  -19   6  -1
+ 23   0   3  -11   40  111  -19   5  -1
+ 24   0   2  -10   35  115  -18   5  -1
+ 25   0   2   -8   30  117  -17   5  -1
+ 26   0   2   -7   25  120  -15   4  -1
+ 27   0   1   -6   20  123  -13   4  -1
+ 28   0   1   -5   16  125  -11   3  -1
+ 29   0   1   -3   11  125   -9   3   0
+ 30   0   0   -2    7  127   -6   2   0
+ 31   0   0   -1    4  127   -3   1   0
+===  ==  ==  ===  ===  ===  ===  ==  ==

@@ -1,0 +1,56 @@
+SHELL := /bin/bash
+EQ_TAPS ?= 10
+PYTHON ?= build/venv/bin/python
+SIGNOFF ?= signoff
+ICG_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+.PHONY: all venv tables cases model-test lint bench signoff-bench signoff-ci early check signoff clean
+
+all: bench
+
+# python environment
+venv: build/venv/.done
+build/venv/.done: tools/requirements.txt
+	mkdir -p build
+	/usr/bin/python3 -m venv build/venv
+	build/venv/bin/pip install --quiet -r tools/requirements.txt
+	touch $@
+
+# model, tables and cases
+tables: venv
+	$(PYTHON) model/gen_tables.py --out rtl/smr_tables_pkg.sv
+
+cases: venv
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+model-test: venv
+	$(PYTHON) -m pytest -q tests/model
+
+# rtl
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module smr $(RTL) tb/models/fakeram_256x128.sv $(ICG_MODEL)
+
+# bench in verilator, outside sign-off
+bench:
+	mkdir -p build/bench
+	verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps -Mdir build/bench/obj --top-module smr_tb \
+		$(RTL) tb/models/fakeram_256x128.sv $(ICG_MODEL) tb/smr_tb.sv
+	python3 -c "import json; [print(p) for p in json.load(open('design.json'))['bench']['plusargs']]" | \
+	while read args; do \
+		echo "== $$args"; \
+		build/bench/obj/Vsmr_tb $$args +period_ns=1.0 | tail -3 | tee build/bench/last.log; \
+		tail -1 build/bench/last.log | grep -qx "BENCH PASS" || exit 1; \
+	done
+
+# sign-off
+signoff-ci:
+	$(SIGNOFF) run signoff/smr.toml --only lock,design,bench,mutants --out build/signoff/ci
+
+signoff-bench:
+	$(SIGNOFF) run signoff/smr.toml --only lock,design,bench --out build/signoff/bench
+
+-include flow/flow.mk
+
+clean:
+	rm -rf build/bench build/signoff

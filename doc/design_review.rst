@@ -1,0 +1,105 @@
+Design review
+=============
+
+The plan was reviewed before any design work, and a second time later by
+reading the plan against the requirements. Each finding below gives the case
+that fails, its severity, the fix in the specification or the reason for
+none, and the testbench run or flow run that covers it. Bench runs are named
+by their plusargs (+test=NAME) in design.json, and flow runs by their record
+in runs/.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - Near the phase wrap with a small negative correction the next sample point lies in the current window, and a reader that always advances shifts every later decision by one bit.
+     - The reader advances 0, 1 or 2 samples a step from the integer part of tau, in the model and the RTL. The budget counts up to 20,583 decisions.
+     - bench offsets (both offset limits, phases 0 and 31); bench workload at the slow limit
+   * - R2
+     - serious
+     - A core reset during a stalled drain leaves the link's gate closed, so ldpc_valid and the data survive the reset.
+     - Every clock gate enable of a register group with a reset includes its domain's synchronous reset. Holding registers without a reset open their gates only for their loads.
+     - bench reset_core (reset in detection and during a stalled drain); four-state reset simulation (not built yet)
+   * - R3
+     - serious
+     - Fragment edges read words that this capture never wrote, and the last decision word is partial.
+     - Capture records N, reads outside 0 to N-1 return zero, the search window is clipped to whole marks, an empty window or a low peak ends with no mark, and unfilled lanes at the start of the first beat carry decision 0 with flag 1.
+     - bench edges (N = 0, N = 28, N = 1,052 with the mark at both window edges, N = 20,480 at the window bottom); bench workload
+   * - R4
+     - serious
+     - With branch metrics above 102 the wrapped path metric compare can keep the worse path.
+     - The compare is the sign of the 10-bit difference of the wrapped candidates in every case. The default scale keeps in-range metrics at or under 100.
+     - model tests of the compare (tests/model); bench satbm
+   * - R5
+     - serious
+     - A short core reset during an APB write lets the core execute a request that the bridge reports as failed.
+     - The request detector arms only after the in-reset flag has fallen and the request has been seen low. The flag stays high for 16 cycles after reset and ends open accesses with PSLVERR.
+     - bench reset_pulses (1, 5 and 20 cycles at each handshake phase, and an APB reset alone, each followed by an access in the first cycle after)
+   * - R6
+     - serious
+     - The outline can come out shorter than a row of four turned macros.
+     - The outline is computed from the synthesized area at the first floorplan, with the plan's alternative ready.
+     - flow run recorded in runs/outline.rst
+   * - R7
+     - serious
+     - Clock gates on port paths break the clock window at the port registers.
+     - Ports are registered in free-running flops, and gate enables use the registered copies.
+     - floorplan check script (ungated port flops); sign-off clocks check (not run until the clock tree is built)
+   * - R8
+     - minor
+     - apb_irq crossed unsynchronized.
+     - Two-stage synchronizer. The fall after a clear is bounded at three apb_clk cycles after the write's PREADY.
+     - bench interrupt; sign-off crossings (not run until layout)
+   * - R9
+     - minor
+     - SRAM read data is valid for one cycle only.
+     - Every read word is registered in the cycle after the read.
+     - gate simulation (not run until layout)
+   * - R10
+     - minor
+     - Loop filter gains as multipliers do not fit a cycle.
+     - The gains are shifts.
+     - placed timing at SS (runs/)
+   * - R11
+     - minor
+     - Coefficients crossing the strip eat into multiply stages.
+     - Coefficient registers sit in the unit that uses them.
+     - placed timing at SS (runs/)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - A core reset reloads the read-data holding register through its reset-opened gate while the bridge samples it, so a read returns mixed bits without PSLVERR.
+     - The holding register has no reset, and its gate opens only when a read executes. The bridge's address and write-data registers load only at the start of an access.
+     - bench reset_pulses (reset at the acknowledge phase of reads)
+   * - S2
+     - serious
+     - After a short core reset the detector arms while the in-reset flag is still high, so a write executes and is still reported as failed.
+     - The detector stays disarmed while the in-reset flag is high.
+     - bench reset_pulses (1-cycle pulses followed by a write)
+   * - S3
+     - serious
+     - A held capture can be overwritten by the next read gate before START, and START then recovers the wrong sector.
+     - START acts on a held capture. New gates are refused and counted from the end of a held capture until its fragment ends or it is discarded.
+     - bench refused
