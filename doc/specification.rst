@@ -176,7 +176,7 @@ The equalizer targets the partial response 1 + 2D + D^2 with a level unit of
    te(k) = z(k) q(k-1) - z(k-1) q(k)
 
 with z(-1) = q(-1) = 0. te is the Mueller and Muller timing error, 11 bits
-signed.
+signed. eg lies in -16 to 64 and is carried as 8 bits signed.
 
 Loop filter
 ~~~~~~~~~~~
@@ -187,6 +187,8 @@ The integrator i is 24 bits signed in units of 2^-24 sample.
    adj(k) = clamp((te(k) << KP) + (i(k) >> 8), -32767, 32767)
    i(0)   = LOOP_FREQ
    i(k+1) = clamp(i(k) + (te(k) << KI), -2^23, 2^23 - 1)
+
+Note that adj(m) = 0 for m < 0 also when LOOP_FREQ presets the integrator.
 
 LOOP_FREQ presets the integrator with the frequency offset that the forward
 channel's timing loop reports. For a sample period of 1 + e bit periods it is
@@ -200,8 +202,13 @@ preset.
 Loop latency
 ~~~~~~~~~~~~
 
-Step k enters the interpolator in cycle k after the detection start. The
-pipeline below gives the delays in the recurrences above exactly. The phase
+Step 0 enters the interpolator ten cycles after det_start, while det_run is
+high, and step k enters k cycles later. In those ten cycles the reverse
+reader reads the two words that hold x[I(0) + 4] and the samples below it,
+and fills its window. The reader shifts its window by I(k) - I(k + 1) in the
+cycle of the phase update that produces tau(k + 1). The pipeline below gives
+the delays in the recurrences above exactly, and eq_z holds z(k) in cycle
+k + 8 with eq_valid high and eq_tail for step k. The phase
 update of cycle k + 10 produces tau(k + 11) from adj(k), and the gain update
 of cycle k + 9 produces the gain that step k + 7 uses in cycle k + 10.
 
@@ -214,7 +221,7 @@ interpolator: sum, round, saturate               1       k + 2
 gain: multiply                                   1       k + 3
 gain: round and saturate                         1       k + 4
 equalizer: products                              1       k + 5
-equalizer: compression                           1       k + 6
+equalizer: compression into two partial sums     1       k + 6
 equalizer: final add, round, saturate            1       k + 7
 slicer, gain error, timing error                 1       k + 8
 loop filter, gain update                         1       k + 9
@@ -324,9 +331,9 @@ smr_capture                   fe_* port registers, capture, packing, N, hint, re
 smr_search                    own reverse read, correlator, peak, phase division           centre
 smr_reverse_reader            sample window, moving 0, 1 or 2 samples a step               centre
 smr_interpolator              8-tap, 32-phase interpolator                                 centre
-smr_gain                      gain multiply and gain register                              centre
+smr_gain                      gain multiply, gain register, GAIN_INIT                      centre
 smr_equalizer                 reversed FIR, coefficient registers                          centre
-smr_timing_loop               slicer, errors, loop filter, phase accumulator               centre
+smr_timing_loop               slicer, errors, loop filter, phase, LOOP_CFG, LOOP_FREQ      centre
 smr_branch_metric             predictor, 32 branch metrics, erasure flag                   east
 smr_viterbi                   add-compare-select, survivors, flag delay line               east
 smr_writeback                 packing and D0/D1 writes from the top down                   south
@@ -372,7 +379,7 @@ hint_valid, hint[14:0]   smr_capture        smr_search          SM2 hint
 search_start             smr_control        smr_search          pulse
 search_done              smr_search         smr_control         pulse, with found, pos[14:0] and phase[4:0] valid
 det_start, tau0[31:0]    smr_control        detection path      pulse: reset the loops and histories, load tau(0)
-det_run                  smr_control        detection path      level: the detection path steps every cycle
+det_run                  smr_control        detection path      level: steps every cycle while high, holds while low
 eq_valid, eq_z[7:0]      smr_equalizer      smr_branch_metric   z(k) of a step
 eq_tail                  smr_timing_loop    smr_branch_metric   the step has I(k) < 0, aligned with z(k)
 wb_done                  smr_writeback      smr_control         pulse: the last word is written; K is valid
