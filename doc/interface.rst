@@ -58,12 +58,12 @@ Condition                                      Outcome
 fe_gate rises while idle and ENABLE is 1       a capture starts; N and SM2_HINT are set to 0
 fe_valid high while capturing                  the group is stored as samples N to N+3; N grows by 4
 fe_valid high with N = 20,480                  the group is dropped
-fe_sm2_found and fe_valid high, capturing      first such group only: SM2_HINT = its first sample
+fe_sm2_found, fe_valid, capturing, N < 20,480  first such group only: SM2_HINT = its first sample
 fe_sm1_miss high in any cycle of the gate      the capture will be held
 fe_gate falls, miss seen                       capture held, STATE = HELD, HELD cause set
 fe_gate falls, no miss seen                    capture discarded, STATE = IDLE, nothing reported
-fe_gate rises while held or busy               refused: REFUSED grows by one (saturating)
-fe_gate rises while ENABLE is 0                ignored and not counted
+fe_gate rises while held or busy (any ENABLE)  refused: REFUSED grows by one (saturating)
+fe_gate rises while idle and ENABLE is 0       ignored and not counted
 fe_gate high while idle, already high          ignored: only a rising edge starts a capture
 =============================================  =========================================================
 
@@ -93,7 +93,8 @@ The APB port follows APB3. The setup phase has apb_psel high and
 apb_penable low, and the access phase has both high until apb_pready is
 high for one cycle. apb_prdata and apb_pslverr are valid with apb_pready.
 Addresses are byte addresses, and bits 1:0 are ignored. Every access takes
-wait states, about five apb_clk cycles in all.
+wait states, seven to eight apb_clk cycles in all from the setup phase to
+apb_pready.
 
 Crossing
 ~~~~~~~~
@@ -128,8 +129,9 @@ still high, is therefore never executed.
 Interrupt
 ~~~~~~~~~
 
-apb_irq is the OR of IRQ_STATUS and IRQ_ENABLE, registered in the core and
-synchronized into apb_clk by two flops. After a write that clears the last
+apb_irq is the OR of IRQ_STATUS and IRQ_ENABLE, registered in the core,
+synchronized into apb_clk by two flops and driven from a port register that
+the APB reset clears. After a write that clears the last
 enabled cause, apb_irq falls within three apb_clk cycles of that write's
 apb_pready.
 
@@ -170,7 +172,8 @@ Offset        Name             Access  Fields                                   
 
 BM_TARGET[b] is at 0x080 + 4b, and EQ_COEF[i] at 0x100 + 4i for i below
 EQ_TAPS. Addresses of taps at or above EQ_TAPS read as zero. The reset
-values of LOOP_CFG are KP = 6, KI = 7 and KG = 2.
+values of LOOP_CFG are KP = 6, KI = 7 and KG = 2. A write of CTRL always
+sets ENABLE from bit 0, also when it carries START or DISCARD.
 
 STATE is 0 idle, 1 capture, 2 held, 3 search, 4 detect and 5 drain.
 LAST_DONE and LAST_NOMARK give the outcome of the last fragment, and both are
@@ -189,7 +192,7 @@ START and DISCARD in one write                               START is ignored an
 ENABLE cleared during a capture                              the capture goes on to the end of the gate
 configuration write during a fragment                        used from the cycle it executes; no outcome is promised
 read of a status register that changes in the same cycle     returns the value before the change
-fe_gate rises in the cycle a fragment ends                   refused
+fe_gate rises in the last cycle of a fragment                refused
 fe_gate rises in the cycle DISCARD executes                  refused
 ==========================================================  ===============================================================
 

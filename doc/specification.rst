@@ -379,7 +379,7 @@ hint_valid, hint[14:0]   smr_capture        smr_search          SM2 hint
 search_start             smr_control        smr_search          pulse
 search_done              smr_search         smr_control         pulse, with found, pos[14:0] and phase[4:0] valid
 det_start, tau0[31:0]    smr_control        detection path      pulse: reset the loops and histories, load tau(0)
-det_run                  smr_control        detection path      level: steps every cycle while high, holds while low
+det_run                  smr_control        detection path      level: high after det_start through wb_done; holds when low
 eq_valid, eq_z[7:0]      smr_equalizer      smr_branch_metric   z(k) of a step
 eq_tail                  smr_timing_loop    smr_branch_metric   the step has I(k) < 0, aligned with z(k)
 wb_done                  smr_writeback      smr_control         pulse: the last word is written; K is valid
@@ -404,8 +404,7 @@ window and the link always ready.
 ==========================================  ===================
 Phase                                       Cycles
 ==========================================  ===================
-search (window, neighbours, pipeline)       about 1,070
-division of the phase                       6
+search (window, neighbours, division)       1,072
 detection (pre-roll, K, flush, pipeline)    up to 20,587 + 50
 drain (one beat a cycle)                    up to 1,287 + 5
 ==========================================  ===================
