@@ -31,16 +31,17 @@ model-test: venv
 lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module smr $(RTL) tb/models/fakeram_256x128.sv $(ICG_MODEL)
 
-# bench in verilator, outside sign-off
+# bench in verilator, outside sign-off; the long bench process builds quickest unoptimized
 bench:
 	mkdir -p build/bench
-	verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps -Mdir build/bench/obj --top-module smr_tb \
-		$(RTL) tb/models/fakeram_256x128.sv $(ICG_MODEL) tb/smr_tb.sv
+	verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0 OPT_SLOW=-O0" \
+		-Mdir build/bench/obj --top-module smr_tb $(RTL) tb/models/fakeram_256x128.sv $(ICG_MODEL) tb/smr_tb.sv > build/bench/build.log
 	python3 -c "import json; [print(p) for p in json.load(open('design.json'))['bench']['plusargs']]" | \
 	while read args; do \
-		echo "== $$args"; \
-		build/bench/obj/Vsmr_tb $$args +period_ns=1.0 | tail -3 | tee build/bench/last.log; \
-		tail -1 build/bench/last.log | grep -qx "BENCH PASS" || exit 1; \
+		build/bench/obj/Vsmr_tb $$args +period_ns=1.0 > build/bench/run.log 2>&1; \
+		result=$$(grep -v '^- ' build/bench/run.log | tail -1); \
+		echo "$$args: $$result $$(grep '^FIGURE' build/bench/run.log)"; \
+		[ "$$result" = "BENCH PASS" ] || exit 1; \
 	done
 
 # sign-off

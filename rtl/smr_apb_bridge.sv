@@ -21,9 +21,8 @@ module smr_apb_bridge (
   input  logic [31:0] access_rdata
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic {
     IDLE,
-    WAIT_ACKNOWLEDGE_LOW,
     REQUEST
   } state_t;
 
@@ -38,10 +37,12 @@ module smr_apb_bridge (
   logic        core_in_reset_sync;
   logic        interrupt_sync;
   logic        access_start;
-  logic        may_request;
+  logic        pending;
+  logic        current;
   logic        load_hold;
   logic        finish;
-  logic        finish_error;
+  logic        respond;
+  logic        respond_error;
   logic        hold_clk;
 
   // port registers
@@ -85,32 +86,27 @@ module smr_apb_bridge (
 
   // handshake
   always_comb begin
-    may_request  = 1'b0;
-    finish       = 1'b0;
-    finish_error = 1'b0;
+    load_hold     = 1'b0;
+    finish        = 1'b0;
+    respond       = 1'b0;
+    respond_error = 1'b0;
     case (state)
       IDLE: begin
-        if (access_start) begin
-          finish       = core_in_reset_sync;
-          finish_error = core_in_reset_sync;
-          may_request  = !core_in_reset_sync;
+        if (pending && psel_q) begin
+          respond       = core_in_reset_sync;
+          respond_error = core_in_reset_sync;
+          load_hold     = !core_in_reset_sync && !acknowledge_sync;
         end
       end
-      WAIT_ACKNOWLEDGE_LOW: begin
-        finish       = core_in_reset_sync;
-        finish_error = core_in_reset_sync;
-        may_request  = !core_in_reset_sync;
-      end
       REQUEST: begin
-        finish       = core_in_reset_sync || acknowledge_sync;
-        finish_error = core_in_reset_sync;
+        finish        = core_in_reset_sync || acknowledge_sync;
+        respond       = finish && current && psel_q;
+        respond_error = core_in_reset_sync;
       end
       default: begin
       end
     endcase
   end
-
-  assign load_hold = may_request && !acknowledge_sync;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -119,8 +115,6 @@ module smr_apb_bridge (
       state <= IDLE;
     end else if (load_hold) begin
       state <= REQUEST;
-    end else if (may_request) begin
-      state <= WAIT_ACKNOWLEDGE_LOW;
     end
   end
 
@@ -129,6 +123,30 @@ module smr_apb_bridge (
       access_request <= 1'b0;
     end else begin
       access_request <= load_hold || (access_request && !finish);
+    end
+  end
+
+  // open access tracking
+  // the master drops psel only when the APB reset abandons an access, which can
+  // happen before the synchronized reset acts here; the old request then
+  // finishes without a response, and the next access waits for its own turn
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= 1'b0;
+    end else if (!psel_q || respond) begin
+      pending <= 1'b0;
+    end else if (access_start) begin
+      pending <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      current <= 1'b0;
+    end else if (!psel_q || finish) begin
+      current <= 1'b0;
+    end else if (load_hold) begin
+      current <= 1'b1;
     end
   end
 
@@ -154,9 +172,9 @@ module smr_apb_bridge (
       apb_prdata  <= '0;
       apb_irq     <= 1'b0;
     end else begin
-      apb_pready  <= finish;
-      apb_pslverr <= finish_error;
-      apb_prdata  <= (finish && !finish_error && !access_write) ? access_rdata : '0;
+      apb_pready  <= respond;
+      apb_pslverr <= respond && respond_error;
+      apb_prdata  <= (respond && !respond_error && !access_write) ? access_rdata : '0;
       apb_irq     <= interrupt_sync;
     end
   end

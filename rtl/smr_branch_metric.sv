@@ -318,7 +318,6 @@ module smr_branch_metric
     end
   end
 
-  // fourteen bits hold the square of any |d| up to 127, and a larger |d| saturates
   always_ff @(posedge square_clk) begin
     for (int b = 0; b < 32; b++) begin
       square[b] <= square_full[b];

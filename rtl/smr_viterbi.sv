@@ -86,10 +86,10 @@ module smr_viterbi (
   end
 
   // register exchange
-  // after four steps, bits 3:0 of every row are the bits of the state itself, so
-  // only bits 30:4 are held and bit 4 takes the decision of the state. The rows
-  // start from any value, since every starting bit has left through bit 31
-  // before the first output is taken.
+  // after four steps, bits 3:0 of a row are the bits of its own state, so only
+  // bits 30:4 are held and bit 4 takes the decision of the state
+  // the rows start from any value, since every starting bit has left through
+  // bit 31 before the first output is taken
   logic [30:4] survivor [16];
   logic [30:4] survivor_next [16];
   logic        survivor_clk;
@@ -123,7 +123,7 @@ module smr_viterbi (
     flag_line <= {flag_line[30:0], decision_flag};
   end
 
-  // bit 31 of state 0 is the detector output, the only bit 31 that is used
+  // detector output
   always_ff @(posedge survivor_clk) begin
     survivor_output <= decision_high[0] ? survivor[1][30] : survivor[0][30];
   end
