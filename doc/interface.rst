@@ -77,7 +77,7 @@ ldpc_* is a valid and ready link. A beat is transferred at a rising edge of
 core_clk where ldpc_valid and ldpc_ready are both high. While ldpc_valid is
 high and ldpc_ready is low, ldpc_valid, ldpc_data and ldpc_last hold their
 values. ldpc_ready may change in any cycle. ldpc_valid is low while the
-core is in reset and from the first cycle of a core reset at the flops.
+core is in reset.
 
 Each beat holds 16 decisions in bits 15:0 and their erasure flags in bits
 31:16, the earliest in bit 0. The beats of a fragment come in forward time
@@ -118,8 +118,9 @@ loads.
    and completes the access with apb_pready.
 #. The core drops the acknowledge once it sees the request low.
 
-The core's in-reset flag is high during a core reset and for 16 core cycles
-after it. While the synchronized flag is high the bridge completes any access
+The core's in-reset flag is high during a core reset and falls 16 core
+cycles after the synchronized reset ends (18 core cycles after the pin
+rises). While the synchronized flag is high the bridge completes any access
 at once with apb_pslverr, returns zero data, and drops the request. The
 request detector in the core starts disarmed after a core reset, and arms
 only when the in-reset flag is low and the synchronized request is low. A
@@ -129,11 +130,21 @@ still high, is therefore never executed.
 Interrupt
 ~~~~~~~~~
 
-apb_irq is the OR of IRQ_STATUS and IRQ_ENABLE, registered in the core,
-synchronized into apb_clk by two flops and driven from a port register that
-the APB reset clears. After a write that clears the last
-enabled cause, apb_irq falls within three apb_clk cycles of that write's
-apb_pready.
+apb_irq is high while any cause is set in both IRQ_STATUS and IRQ_ENABLE.
+The level is registered in the core, synchronized into apb_clk by two flops
+and driven from a port register that the APB reset clears. After a write
+that clears the last enabled cause or its enable bit, or a write to
+IRQ_ENABLE that enables a set cause, apb_irq changes within three apb_clk
+cycles of that write's apb_pready. After the core sets an enabled cause,
+apb_irq rises within ten core_clk and three apb_clk cycles.
+
+A fragment ends with exactly one outcome. A found mark, also with K = 0,
+gives DONE and LAST_DONE, and no mark gives NOMARK and LAST_NOMARK. START
+acts on a held capture whatever the value of ENABLE, and then clears
+LAST_DONE and LAST_NOMARK. An ignored START changes nothing.
+CAPTURE_COUNT and SM2_HINT keep the values of the last capture, also of a
+discarded one, until the next capture starts. A write to a read-only
+register is ignored, without an error.
 
 Registers
 ---------
@@ -207,15 +218,22 @@ bypassed and the pins act directly.
 A core reset alone returns every core register to its reset value, except
 the read-data holding register, drops a capture, a held capture or a
 fragment in any phase, drops ldpc_valid, and leaves the sample and decision
-memories unchanged. The APB side goes on working: an access that is open, or
-that starts while the in-reset flag is high, ends with apb_pslverr. The first
-access after the flag has fallen completes normally. A command that was
+memories unchanged. ldpc_valid is low from the third core_clk edge after the
+pin is first sampled low. The APB side goes on working. An access whose
+apb_pready would come later than four core_clk and four apb_clk cycles after
+the pin falls ends with apb_pslverr, and one that completes earlier was
+executed before the reset. An access set up more than two apb_clk cycles
+before the flag falls ends with apb_pslverr, and one set up more than 20
+core_clk and two apb_clk cycles after the pin rises completes normally. A command that was
 written before the core reset took effect only if its access completed
 without apb_pslverr.
 
 An APB reset alone returns the bridge to idle, drops the request and
 apb_pready, and clears apb_irq until the synchronizers refill. The core goes
 on working. An access that is open at the APB reset may or may not have been
-executed, and the core closes its side of the handshake by itself. The first
-access after the APB reset waits, if needed, until the acknowledge of the
-old handshake has fallen, and then completes normally.
+executed, and the core closes its side of the handshake by itself. An access
+may be set up in the first apb_clk cycle after apb_rst_n rises, before the
+bridge's synchronized reset has acted. It waits, if needed, until the
+acknowledge of the old handshake has fallen, and then completes normally
+with its own result. apb_pready is never high outside an access phase, and
+never answers an access that the master abandoned.
