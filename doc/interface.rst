@@ -40,10 +40,11 @@ scan_out           out  8                 west   scan chain outputs
 =================  ===  =====  =========  =====  =============================================
 
 Every input of the core_clk and apb_clk groups is registered in a
-free-running flop at the port, and every output comes from one. The core
-therefore sees fe_* and ldpc_ready one cycle after the port, and the
-registers of the APB side see the APB inputs one cycle after the port. In
-the RTL, scan_out is tied low until the chains are stitched.
+free-running flop at the port, and every output comes from one. The logic
+behind the ports works from the registered copies. Only the output
+registers ldpc_valid, ldpc_data and ldpc_last also see the ldpc_ready pin,
+so that an accepted beat is replaced at once, and no clock gate enable uses
+a pin. In the RTL, scan_out is tied low until the chains are stitched.
 
 Front-end interface
 -------------------
@@ -76,8 +77,10 @@ Link interface
 ldpc_* is a valid and ready link. A beat is transferred at a rising edge of
 core_clk where ldpc_valid and ldpc_ready are both high. While ldpc_valid is
 high and ldpc_ready is low, ldpc_valid, ldpc_data and ldpc_last hold their
-values. ldpc_ready may change in any cycle. ldpc_valid is low while the
-core is in reset.
+values. ldpc_ready may change in any cycle. ldpc_valid is low from the
+first clock edge at which the core reset is high at the flops. A beat on the
+port in the cycle in which the reset arrives can still be accepted at that
+edge.
 
 Each beat holds 16 decisions in bits 15:0 and their erasure flags in bits
 31:16, the earliest in bit 0. The beats of a fragment come in forward time
@@ -187,6 +190,8 @@ values of LOOP_CFG are KP = 6, KI = 7 and KG = 2. A write of CTRL always
 sets ENABLE from bit 0, also when it carries START or DISCARD.
 
 STATE is 0 idle, 1 capture, 2 held, 3 search, 4 detect and 5 drain.
+DECISIONS is loaded when the last decision word is written, and set to zero
+when a fragment ends without a mark.
 LAST_DONE and LAST_NOMARK give the outcome of the last fragment, and both are
 cleared by START.
 

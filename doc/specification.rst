@@ -280,7 +280,10 @@ one cycle later.
    surv'(s) = {surv({s[2:0], dec(s)})[30:0], s[3]}
 
 After the update for step k, bit 31 of the survivor of state 0 is the
-decision for step k - 31. All survivors start at zero.
+decision for step k - 31. The start value of the survivors does not
+matter, since every starting bit has left through bit 31 before the first
+output of step 4 is taken. Bits 3:0 of the survivor of state s equal the
+bits of s after four steps, so they need not be stored.
 
 Erasure flags
 ~~~~~~~~~~~~~
@@ -405,7 +408,7 @@ window and the link always ready.
 Phase                                       Cycles
 ==========================================  ===================
 search (window, neighbours, division)       1,072
-detection (pre-roll, K, flush, pipeline)    up to 20,587 + 50
+detection (K + 35 steps, pipeline, padding)  up to 20,587 + 70
 drain (one beat a cycle)                    up to 1,287 + 5
 ==========================================  ===================
 
