@@ -408,7 +408,7 @@ window and the link always ready.
 Phase                                       Cycles
 ==========================================  ===================
 search (window, neighbours, division)       1,072
-detection (K + 35 steps, pipeline, padding)  up to 20,587 + 70
+detection (K + 35 steps, padding)           up to 20,587 + 70
 drain (one beat a cycle)                    up to 1,287 + 5
 ==========================================  ===================
 
