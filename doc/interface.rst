@@ -95,6 +95,7 @@ APB interface
 The APB port follows APB3. The setup phase has apb_psel high and
 apb_penable low, and the access phase has both high until apb_pready is
 high for one cycle. apb_prdata and apb_pslverr are valid with apb_pready.
+apb_pslverr is low in every cycle in which apb_pready is low.
 Addresses are byte addresses, and bits 1:0 are ignored. Every access takes
 wait states, seven to eight apb_clk cycles in all from the setup phase to
 apb_pready.
@@ -218,7 +219,9 @@ Resets
 Both resets are asynchronous at the pins and act synchronously in their
 domain, two clock cycles after the pin falls. A reset must be low for at
 least one full cycle of its own clock. In test_mode the synchronizers are
-bypassed and the pins act directly.
+bypassed and the pins act directly: a reset acts at the first edge of its
+clock at which the pin is low and ends when the pin rises, and the in-reset
+flag then falls 16 core cycles after the pin rises.
 
 A core reset alone returns every core register to its reset value, except
 the read-data holding register, drops a capture, a held capture or a

@@ -22,21 +22,26 @@ CASES = [
     {"name": "workload", "count": 20480, "mark": 20444, "offset": SLOW, "phase": 0, "seed": 101},
     {"name": "off_slow_p0", "count": 4096, "mark": 4052, "offset": SLOW, "phase": 0, "seed": 201},
     {"name": "off_slow_p31", "count": 4096, "mark": 4051, "offset": SLOW, "phase": 31, "seed": 202, "amplitude": 0.95},
-    {"name": "off_fast_p0", "count": 4096, "mark": 4053, "offset": FAST, "phase": 0, "seed": 203, "amplitude": 1.05},
+    {"name": "off_fast_p0", "count": 4096, "mark": 4053, "offset": FAST, "phase": 0, "seed": 203, "amplitude": 1.05,
+     "erase": 66},
     {"name": "off_fast_p31", "count": 4096, "mark": 4050, "offset": FAST, "phase": 31, "seed": 204, "preset": False},
     {"name": "hint", "count": 4096, "mark": 3002, "offset": 0.002, "phase": 4, "seed": 301, "search_len": 256,
      "hint_group": 750},
+    {"name": "hint_above", "count": 512, "mark": 403, "offset": -0.001, "phase": 22, "seed": 302, "search_len": 5,
+     "hint_group": 100},
     {"name": "edge_n0", "count": 0, "seed": 401},
     {"name": "edge_short", "count": 28, "mark": 0, "offset": 0.0, "phase": 0, "seed": 402},
     {"name": "edge_1052_top", "count": 1052, "mark": 1022, "offset": -0.003, "phase": 0, "seed": 403},
     {"name": "edge_1052_bottom", "count": 1052, "mark": 0, "offset": 0.003, "phase": 0, "seed": 404},
     {"name": "edge_full_bottom", "count": 20480, "mark": 19427, "offset": 0.0025, "phase": 2, "seed": 405,
      "search_len": 2047},
+    {"name": "edge_below", "count": 512, "mark": 476, "offset": 0.001, "phase": 18, "seed": 406, "amplitude": 2.0,
+     "search_len": 5, "search_thresh": -4096, "gain_init": 4095},
     {"name": "satbm", "count": 2048, "mark": 2010, "offset": 0.001, "phase": 12, "seed": 501, "bms": 0},
     {"name": "nomark", "count": 2048, "mark": 2000, "offset": 0.0, "phase": 8, "seed": 502, "threshold": "above"},
     {"name": "short_a", "count": 512, "mark": 470, "offset": -0.002, "phase": 20, "seed": 601, "threshold": "equal"},
-    {"name": "short_b", "count": 512, "mark": 476, "offset": 0.003, "phase": 9, "seed": 602, "amplitude": 1.04,
-     "predictor": True, "preset": False},
+    {"name": "short_b", "count": 512, "mark": 470, "offset": 0.003, "phase": 9, "seed": 603, "amplitude": 1.04,
+     "predictor": True, "preset": False, "search_len": 13, "erase": 41},
 ]
 
 
@@ -50,11 +55,12 @@ def case_registers(case, eq_taps, coefficients, predictor):
     registers = reset_registers(eq_taps)
     registers.update({
         "SEARCH_LEN": case.get("search_len", 1024),
-        "SEARCH_THRESH": SEARCH_THRESH,
+        "SEARCH_THRESH": case.get("search_thresh", SEARCH_THRESH) & 0x1FFF,
         "MARK": channel.mark_template(),
+        "GAIN_INIT": case.get("gain_init", 256),
         "LOOP_CFG": loop_cfg(KP, KI, KG),
         "LOOP_FREQ": case_loop_freq(case),
-        "BM_CFG": bm_cfg(case.get("bms", 6), 127),
+        "BM_CFG": bm_cfg(case.get("bms", 6), case.get("erase", 127)),
         "EQ_COEF": list(coefficients),
     })
     if case.get("predictor"):
