@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 ICG_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all venv tables cases model-test lint bench signoff-bench signoff-ci early check signoff clean
+.PHONY: all test venv tables cases model-test lint bench signoff-bench signoff-ci flow-ci early clean
 
 all: bench
 
@@ -44,9 +44,22 @@ bench:
 		[ "$$result" = "BENCH PASS" ] || exit 1; \
 	done
 
+# the test command: model tests, sign-off's function checks, and the flow through placement
+test: model-test
+	$(MAKE) signoff-ci > build/signoff-ci.log 2>&1 & ci=$$!; \
+	$(MAKE) flow-ci; flow=$$?; \
+	wait $$ci; function=$$?; \
+	cat build/signoff-ci.log; \
+	[ $$flow -eq 0 ] && [ $$function -eq 0 ]
+
 # sign-off
 signoff-ci:
-	$(SIGNOFF) run signoff/smr.toml --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) run signoff/smr.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci
+
+flow-ci: place check-floorplan test-check-floorplan early
+
+early: place
+	$(SIGNOFF) run signoff/smr.toml --early $(FLOW_RESULTS)/3_place.odb -j 4 --out build/signoff/early
 
 signoff-bench:
 	$(SIGNOFF) run signoff/smr.toml --only lock,design,bench --out build/signoff/bench

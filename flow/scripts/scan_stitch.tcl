@@ -1,0 +1,172 @@
+# eight chains stitched by placement: 0 to 6 on core_clk flops, 7 on apb_clk flops
+set block [ord::get_db_block]
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# the clock port behind a clock net, through clock gates and buffers
+proc clock_source {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+}
+
+# the flop or port behind a data net, through buffers and inverters
+proc data_source {net} {
+    for {set depth 0} {$depth < 4} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list port [$bterm getName]]
+            }
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set inst [$driver getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            return [list flop $inst]
+        }
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            return NULL
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return NULL
+}
+
+# flops by clock
+set domains {}
+set clock_of {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        set clock [clock_source [[$inst findITerm CLK] getNet]]
+        dict lappend domains $clock $inst
+        dict set clock_of $inst $clock
+    }
+}
+if {[lsort [dict keys $domains]] ne {apb_clk core_clk}} {
+    utl::error FLW 920 "scan stitch: flops on clocks [dict keys $domains], expected core_clk and apb_clk"
+}
+
+# A first synchronizer stage samples a flop of the other clock or a reset pin, and must not end a chain.
+set first_stages {}
+dict for {inst clock} $clock_of {
+    lassign [data_source [[$inst findITerm D] getNet]] kind source
+    if {$kind eq "port" && $source in {core_rst_n apb_rst_n}
+            || $kind eq "flop" && [dict get $clock_of $source] ne $clock} {
+        dict set first_stages $inst 1
+    }
+}
+utl::info FLW 921 "scan stitch: [dict size $first_stages] first synchronizer stages kept off chain ends"
+
+# Each chain takes a horizontal band of its domain's flops, out east along the band's upper half
+# and back west along the lower half, so that it starts and ends near the west edge.
+proc order_band {flops} {
+    set placed {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        lappend placed [list $inst $x $y]
+    }
+    set placed [lsort -integer -index 2 $placed]
+    set half [expr {[llength $placed] / 2}]
+    set lower [lsort -integer -decreasing -index 1 [lrange $placed 0 [expr {$half - 1}]]]
+    set upper [lsort -integer -index 1 [lrange $placed $half end]]
+    set order {}
+    foreach entry [concat $upper $lower] {
+        lappend order [lindex $entry 0]
+    }
+    return $order
+}
+
+set chains {}
+set core_flops {}
+foreach inst [dict get $domains core_clk] {
+    lassign [$inst getLocation] x y
+    lappend core_flops [list $inst $y]
+}
+set core_flops [lsort -integer -decreasing -index 1 $core_flops]
+set count [llength $core_flops]
+for {set chain 0} {$chain < 7} {incr chain} {
+    set band {}
+    foreach entry [lrange $core_flops [expr {$chain * $count / 7}] [expr {($chain + 1) * $count / 7 - 1}]] {
+        lappend band [lindex $entry 0]
+    }
+    lappend chains [order_band $band]
+}
+lappend chains [order_band [dict get $domains apb_clk]]
+
+proc port_net {name} {
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    # past an input port buffer, if there is one
+    set loads [$net getITerms]
+    if {[llength $loads] == 1} {
+        set buffer [[lindex $loads 0] getInst]
+        if {[string match BUF* [[$buffer getMaster] getName]]} {
+            set net [[$buffer findITerm Y] getNet]
+        }
+    }
+    return $net
+}
+
+for {set chain 0} {$chain < 8} {incr chain} {
+    set flops [lindex $chains $chain]
+
+    # the last flop that is not a first stage ends the chain
+    set last [expr {[llength $flops] - 1}]
+    while {[dict exists $first_stages [lindex $flops $last]]} {
+        incr last -1
+    }
+    set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
+
+    # scan_in to the first flop, then each QN to the next SI
+    set previous [port_net "scan_in\[$chain\]"]
+    foreach inst $flops {
+        set scan_input [$inst findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+
+    # the last QN replaces the tie-low that the RTL puts on scan_out
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set tie [[driver_of $net] getInst]
+    if {[string match BUF* [[$tie getMaster] getName]]} {
+        set net [[$tie findITerm A] getNet]
+        set tie [[driver_of $net] getInst]
+    }
+    if {![string match TIELO* [[$tie getMaster] getName]]} {
+        utl::error FLW 922 "scan stitch: scan_out\[$chain\] is driven by [$tie getName], not a tie cell"
+    }
+    foreach load [$net getITerms] {
+        if {[$load getInst] ne $tie} {
+            $load disconnect
+            $load connect $previous
+        }
+    }
+    foreach port [$net getBTerms] {
+        $port connect $previous
+    }
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+    utl::info FLW 923 "scan stitch: chain $chain holds [llength $flops] flops on [dict get $clock_of [lindex $flops 0]]"
+}
