@@ -1,5 +1,5 @@
 SHELL := /bin/bash
-EQ_TAPS ?= 10
+EQ_TAPS ?= 14
 PYTHON ?= build/venv/bin/python
 SIGNOFF ?= signoff
 ICG_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

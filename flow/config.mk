@@ -6,7 +6,7 @@ export DESIGN_NICKNAME = smr
 export PLATFORM = asap7
 
 # synthesis
-EQ_TAPS ?= 10
+EQ_TAPS ?= 14
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export VERILOG_TOP_PARAMS = EQ_TAPS $(EQ_TAPS)
 export SYNTH_HDL_FRONTEND = slang

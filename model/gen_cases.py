@@ -7,7 +7,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import channel
 from case_file import case_words, write_case
-from smr_model import bm_cfg, loop_cfg, loop_freq, np_coef, register_writes, reset_registers, run_fragment, signed
+from smr_model import EQ_TAPS, bm_cfg, loop_cfg, loop_freq, np_coef, register_writes, reset_registers, run_fragment, signed
 
 KP = 6
 KI = 7
@@ -109,14 +109,14 @@ def bit_errors(result, recording):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases")
-    parser.add_argument("--eq-taps", type=int, default=10)
+    parser.add_argument("--eq-taps", type=int, default=EQ_TAPS)
     parser.add_argument("--only", help="comma-separated case names")
     args = parser.parse_args()
     if not 8 <= args.eq_taps <= 14:
         parser.error("EQ_TAPS runs from 8 to 14")
 
     command = "python3 model/gen_cases.py --out tests/cases"
-    if args.eq_taps != 10:
+    if args.eq_taps != EQ_TAPS:
         command += f" --eq-taps {args.eq_taps}"
     coefficients = channel.design_equalizer(args.eq_taps)
     predictor = channel.design_predictor(coefficients)

@@ -6,6 +6,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from gen_tables import bm_target_reset, interp_table
 
+EQ_TAPS = 14
+
 MARK_LENGTH = 30
 WINDOW_LIMIT = 1024
 MAX_SAMPLES = 20480
@@ -66,7 +68,7 @@ def np_coef(p1, p2):
     return (p1 & 63) | ((p2 & 63) << 8)
 
 
-def reset_registers(eq_taps=10):
+def reset_registers(eq_taps=EQ_TAPS):
     coefficients = [0] * eq_taps
     coefficients[eq_taps // 2] = 256
     return {
@@ -379,7 +381,7 @@ def link_beats(decisions, flags):
     return beats
 
 
-def run_fragment(samples, registers=None, hint=None, eq_taps=10, trace=False):
+def run_fragment(samples, registers=None, hint=None, eq_taps=EQ_TAPS, trace=False):
     if len(samples) % 4 or len(samples) > MAX_SAMPLES:
         raise ValueError("the capture holds a multiple of four samples, at most 20,480")
     fields = Fields(registers or {}, eq_taps)

@@ -1,5 +1,5 @@
 module smr #(
-  parameter int EQ_TAPS = 10
+  parameter int EQ_TAPS = 14
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -26,37 +26,41 @@ module smr_gain (
 
   logic [11:0]        gain_init;
   logic [19:0]        gain;
-  logic signed [19:0] product;
+  logic signed [13:0] product_high;
+  logic signed [7:0]  product_low;
+  logic signed [11:0] gain_step;
 
-  logic signed [19:0] product_next;
+  logic signed [13:0] product_high_next;
+  logic signed [7:0]  product_low_next;
   logic signed [11:0] u_rounded;
   logic signed [7:0]  u_next;
-  logic signed [11:0] gain_step;
   logic signed [21:0] gain_difference;
   logic [19:0]        gain_next;
 
-  // multiply by the upper twelve bits of the gain
-  assign product_next = 20'(21'($signed(y)) * $signed({9'd0, gain[19:8]}));
+  // partial products over the two halves of gm
+  // the low product keeps bits 13:6 only, because its lower bits can neither
+  // carry into the rounding bit nor reach u
+  assign product_high_next = 14'($signed(y)) * 14'($signed({1'b0, gain[19:14]}));
+  assign product_low_next = 8'((14'($signed(y)) * 14'($signed({1'b0, gain[13:8]}))) >>> 6);
 
-  // round and saturate
+  // add, round and saturate
   always_comb begin
-    u_rounded = 12'((product + 20'sd128) >>> 8);
-    if (u_rounded > 12'sd127) begin
-      u_next = 8'sd127;
-    end else if (u_rounded < -12'sd128) begin
+    u_rounded = 12'((product_high + 14'(product_low) + 14'sd2) >>> 2);
+    if (u_rounded[11:7] == 5'b00000 || u_rounded[11:7] == 5'b11111) begin
+      u_next = u_rounded[7:0];
+    end else if (u_rounded[11]) begin
       u_next = -8'sd128;
     end else begin
-      u_next = u_rounded[7:0];
+      u_next = 8'sd127;
     end
   end
 
   // gain update
   always_comb begin
-    gain_step = $signed({eg, 4'd0}) >>> kg;
     gain_difference = $signed({2'b00, gain}) - 22'(gain_step);
-    if (gain_difference < 22'sd0) begin
+    if (gain_difference[21]) begin
       gain_next = '0;
-    end else if (gain_difference > 22'sd1048575) begin
+    end else if (gain_difference[20]) begin
       gain_next = '1;
     end else begin
       gain_next = gain_difference[19:0];
@@ -72,16 +76,22 @@ module smr_gain (
 
   always_ff @(posedge pipeline_clk) begin
     if (rst) begin
-      product <= '0;
+      product_high <= '0;
+      product_low <= '0;
       u <= '0;
+      gain_step <= '0;
       gain <= '0;
     end else if (det_start) begin
-      product <= '0;
+      product_high <= '0;
+      product_low <= '0;
       u <= '0;
+      gain_step <= '0;
       gain <= {gain_init, 8'd0};
     end else begin
-      product <= product_next;
+      product_high <= product_high_next;
+      product_low <= product_low_next;
       u <= u_next;
+      gain_step <= $signed({eg, 4'd0}) >>> kg;
       gain <= gain_next;
     end
   end

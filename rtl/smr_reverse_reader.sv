@@ -28,7 +28,8 @@ module smr_reverse_reader (
   logic               lower_clk;
 
   logic [7:0]         queue [SLOTS];
-  logic [3:0]         fill;
+  logic [3:0]         queue_fill;
+  logic [1:0]         pending_shift;
   logic               ready;
   logic signed [16:0] fetch_position;
 
@@ -46,6 +47,9 @@ module smr_reverse_reader (
   logic [127:0]       lower_word;
 
   logic signed [16:0] start_position;
+  logic [7:0]         padded [SLOTS + 2];
+  logic [7:0]         view [SLOTS];
+  logic [3:0]         fill;
   logic               append;
   logic               crossing;
   logic               request;
@@ -55,10 +59,7 @@ module smr_reverse_reader (
   logic [4:0]         after_index;
   logic [7:0]         next_sample;
   logic [7:0]         after_sample;
-  logic [7:0]         filled [SLOTS + 2];
-  logic [1:0]         shift;
-  logic [7:0]         queue_next [SLOTS];
-  logic [3:0]         fill_next;
+  logic [7:0]         filled [SLOTS];
   logic               below_limit;
   logic               at_limit;
   logic [15:0]        lane_mask;
@@ -68,6 +69,27 @@ module smr_reverse_reader (
   assign start_position = 17'($signed(start_index)) + 17'sd4;
 
   assign step = det_run & ready;
+
+  // the queue takes the shift of a step one cycle late, and the view applies
+  // a pending shift, so the integer step of the phase update only reaches a
+  // two-bit register
+  always_comb begin
+    for (int m = 0; m < SLOTS; m++) begin
+      padded[m] = queue[m];
+    end
+    padded[SLOTS] = '0;
+    padded[SLOTS + 1] = '0;
+
+    for (int m = 0; m < SLOTS; m++) begin
+      case (pending_shift)
+        2'd0: view[m] = padded[m];
+        2'd1: view[m] = padded[m + 1];
+        default: view[m] = padded[m + 2];
+      endcase
+    end
+    fill = queue_fill - {2'd0, pending_shift};
+  end
+
   assign append = words_ready & (fill <= 4'd12);
   assign lane = fetch_position[3:0];
   assign crossing = append & (lane <= 4'd1);
@@ -80,35 +102,22 @@ module smr_reverse_reader (
   assign next_sample = word_pair[{next_index, 3'd0} +: 8];
   assign after_sample = word_pair[{after_index, 3'd0} +: 8];
 
-  // append, then shift by the integer step
+  // append below the valid samples
   always_comb begin
     for (int m = 0; m < SLOTS; m++) begin
       if (4'(m) < fill) begin
-        filled[m] = queue[m];
+        filled[m] = view[m];
       end else if (4'(m) == fill) begin
         filled[m] = next_sample;
       end else begin
         filled[m] = after_sample;
       end
     end
-    filled[SLOTS] = '0;
-    filled[SLOTS + 1] = '0;
-
-    shift = step ? advance : 2'd0;
-    for (int m = 0; m < SLOTS; m++) begin
-      case (shift)
-        2'd0: queue_next[m] = filled[m];
-        2'd1: queue_next[m] = filled[m + 1];
-        default: queue_next[m] = filled[m + 2];
-      endcase
-    end
-
-    fill_next = fill + (append ? 4'd2 : 4'd0) - {2'd0, shift};
   end
 
-  // queue[0] holds x[I + 4], the top of the window
+  // view[0] holds x[I + 4], the top of the window
   for (genvar j = 0; j < 8; j++) begin : taps
-    assign window[8 * j +: 8] = queue[7 - j];
+    assign window[8 * j +: 8] = view[7 - j];
   end
 
   smr_clock_gate queue_gate (
@@ -120,15 +129,18 @@ module smr_reverse_reader (
 
   always_ff @(posedge queue_clk) begin
     if (rst) begin
-      fill <= '0;
+      queue_fill <= '0;
+      pending_shift <= '0;
       ready <= 1'b0;
       fetch_position <= '0;
     end else if (det_start) begin
-      fill <= '0;
+      queue_fill <= '0;
+      pending_shift <= '0;
       ready <= 1'b0;
       fetch_position <= start_position;
     end else begin
-      fill <= fill_next;
+      queue_fill <= fill + (append ? 4'd2 : 4'd0);
+      pending_shift <= step ? advance : 2'd0;
       ready <= ready | (append & (fill >= 4'd8));
       fetch_position <= fetch_position - (append ? 17'sd2 : 17'sd0);
     end
@@ -136,7 +148,7 @@ module smr_reverse_reader (
 
   always_ff @(posedge queue_clk) begin
     for (int m = 0; m < SLOTS; m++) begin
-      queue[m] <= queue_next[m];
+      queue[m] <= filled[m];
     end
   end
 

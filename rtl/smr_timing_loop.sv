@@ -30,8 +30,9 @@ module smr_timing_loop (
   logic               config_write;
   logic               frequency_write;
 
-  logic [2:0]         kp;
-  logic [2:0]         ki;
+  // the loop gains are held one-hot, so that each shift is one and-or level
+  logic [7:0]         kp_select;
+  logic [7:0]         ki_select;
   logic [23:0]        loop_freq;
 
   logic signed [31:0] tau;
@@ -47,20 +48,40 @@ module smr_timing_loop (
   logic signed [3:0]  q_raw;
   logic signed [2:0]  q;
   logic signed [8:0]  level;
-  logic signed [7:0]  level_error;
+  logic signed [2:0]  q_negated;
   logic signed [10:0] te_next;
 
   logic               filter_valid;
   logic signed [15:0] integrator_term;
-  logic signed [17:0] te_proportional;
-  logic signed [17:0] te_integral;
+  logic [17:0]        te_proportional;
+  logic [17:0]        te_integral;
   logic signed [18:0] adj_sum;
   logic signed [15:0] adj_next;
   logic signed [24:0] integrator_sum;
   logic signed [23:0] integrator_next;
 
-  logic signed [31:0] tau_next;
-  logic [1:0]         fraction_carry;
+  logic signed [17:0] fraction_difference;
+  logic [15:0]        integer_next;
+
+  function automatic logic [2:0] encode(input logic [7:0] select);
+    encode = '0;
+    for (int s = 0; s < 8; s++) begin
+      encode = encode | ({3{select[s]}} & 3'(s));
+    end
+  endfunction
+
+  // x times a slicer level as a copy of x, 2x or 0, inverted for a negative
+  // level, with the carry-in left to the adder
+  function automatic logic [10:0] scaled_row(input logic signed [7:0] x, input logic signed [2:0] scale);
+    if (scale == 3'sd2 || scale == -3'sd2) begin
+      scaled_row = 11'(x) << 1;
+    end else if (scale == 3'sd0) begin
+      scaled_row = '0;
+    end else begin
+      scaled_row = 11'(x);
+    end
+    scaled_row = scaled_row ^ {11{scale[2]}};
+  endfunction
 
   assign z = $signed(eq_z);
 
@@ -75,16 +96,20 @@ module smr_timing_loop (
       q = q_raw[2:0];
     end
 
+    // eg leaves unregistered, because smr_gain registers it scaled by KG
     level = 9'(q) * 9'sd32;
     if (q > 3'sd0) begin
-      level_error = 8'(9'(z) - level);
+      eg = 8'(9'(z) - level);
     end else if (q < 3'sd0) begin
-      level_error = 8'(level - 9'(z));
+      eg = 8'(level - 9'(z));
     end else begin
-      level_error = 8'sd0;
+      eg = 8'sd0;
     end
 
-    te_next = 11'(z) * 11'(q_previous) - 11'(z_previous) * 11'(q);
+    // te = z q_previous + z_previous (-q)
+    q_negated = -q;
+    te_next = $signed(scaled_row(z, q_previous) + scaled_row(z_previous, q_negated)
+                      + 11'(q_previous[2]) + 11'(q_negated[2]));
   end
 
   // loop filter
@@ -93,41 +118,51 @@ module smr_timing_loop (
   always_comb begin
     filter_valid = steps_entered == 4'd9;
     integrator_term = filter_valid ? 16'(integrator >>> 8) : 16'sd0;
-    te_proportional = 18'(te) <<< kp;
-    te_integral = 18'(te) <<< ki;
-
-    adj_sum = 19'(te_proportional) + 19'(integrator_term);
-    if (adj_sum > 19'sd32767) begin
-      adj_next = 16'sd32767;
-    end else if (adj_sum < -19'sd32767) begin
-      adj_next = -16'sd32767;
-    end else begin
-      adj_next = adj_sum[15:0];
+    te_proportional = '0;
+    te_integral = '0;
+    for (int s = 0; s < 8; s++) begin
+      te_proportional = te_proportional | ({18{kp_select[s]}} & (18'(te) << s));
+      te_integral = te_integral | ({18{ki_select[s]}} & (18'(te) << s));
     end
 
-    integrator_sum = 25'(integrator) + 25'(te_integral);
-    if (integrator_sum > 25'sd8388607) begin
-      integrator_next = 24'sd8388607;
-    end else if (integrator_sum < -25'sd8388608) begin
+    adj_sum = 19'($signed(te_proportional)) + 19'(integrator_term);
+    if (adj_sum[18:15] == 4'b0000 || (adj_sum[18:15] == 4'b1111 && adj_sum[14:0] != 15'd0)) begin
+      adj_next = adj_sum[15:0];
+    end else if (adj_sum[18]) begin
+      adj_next = -16'sd32767;
+    end else begin
+      adj_next = 16'sd32767;
+    end
+
+    integrator_sum = 25'(integrator) + 25'($signed(te_integral));
+    if (integrator_sum[24] == integrator_sum[23]) begin
+      integrator_next = integrator_sum[23:0];
+    end else if (integrator_sum[24]) begin
       integrator_next = -24'sd8388608;
     end else begin
-      integrator_next = integrator_sum[23:0];
+      integrator_next = 24'sd8388607;
     end
   end
 
   // phase accumulator
-  // the integer step is taken from an 18-bit sum of the fraction alone, so the
-  // window shift does not wait for the carry through the upper half of tau
+  // the fraction decides between the three integer steps, which are formed
+  // ahead from tau alone
   always_comb begin
-    tau_next = tau - 32'sd65536 - 32'(adj);
-    fraction_carry = 2'(($signed({2'b00, tau[15:0]}) - 18'(adj)) >>> 16);
-    if (fraction_carry[1]) begin
-      advance = 2'd2;
-    end else if (fraction_carry[0]) begin
-      advance = 2'd0;
-    end else begin
-      advance = 2'd1;
-    end
+    fraction_difference = $signed({2'b00, tau[15:0]}) - 18'(adj);
+    case (fraction_difference[17:16])
+      2'b11: begin
+        integer_next = tau[31:16] - 16'd2;
+        advance = 2'd2;
+      end
+      2'b01: begin
+        integer_next = tau[31:16];
+        advance = 2'd0;
+      end
+      default: begin
+        integer_next = tau[31:16] - 16'd1;
+        advance = 2'd1;
+      end
+    endcase
   end
 
   assign phi = tau[15:11];
@@ -147,7 +182,6 @@ module smr_timing_loop (
       steps_entered <= '0;
       z_previous <= '0;
       q_previous <= '0;
-      eg <= '0;
       te <= '0;
       adj <= '0;
       integrator <= '0;
@@ -157,17 +191,15 @@ module smr_timing_loop (
       steps_entered <= '0;
       z_previous <= '0;
       q_previous <= '0;
-      eg <= '0;
       te <= '0;
       adj <= '0;
       integrator <= loop_freq;
     end else begin
-      tau <= tau_next;
+      tau <= {integer_next, fraction_difference[15:0]};
       tail_line <= {tail_line[6:0], tau[31]};
       steps_entered <= filter_valid ? steps_entered : steps_entered + 4'd1;
       z_previous <= z;
       q_previous <= q;
-      eg <= level_error;
       te <= te_next;
       adj <= adj_next;
       integrator <= integrator_next;
@@ -187,12 +219,12 @@ module smr_timing_loop (
 
   always_ff @(posedge config_clk) begin
     if (rst) begin
-      kp <= 3'd6;
-      ki <= 3'd7;
+      kp_select <= 8'b0100_0000;
+      ki_select <= 8'b1000_0000;
       kg <= 4'd2;
     end else begin
-      kp <= rb_wdata[2:0];
-      ki <= rb_wdata[6:4];
+      kp_select <= 8'd1 << rb_wdata[2:0];
+      ki_select <= 8'd1 << rb_wdata[6:4];
       kg <= rb_wdata[11:8];
     end
   end
@@ -223,7 +255,7 @@ module smr_timing_loop (
     if (rst) begin
       rb_rdata <= '0;
     end else if (rb_addr == LOOP_CFG_ADDR) begin
-      rb_rdata <= {20'd0, kg, 1'b0, ki, 1'b0, kp};
+      rb_rdata <= {20'd0, kg, 1'b0, encode(ki_select), 1'b0, encode(kp_select)};
     end else if (rb_addr == LOOP_FREQ_ADDR) begin
       rb_rdata <= {8'd0, loop_freq};
     end else begin

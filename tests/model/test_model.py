@@ -273,7 +273,7 @@ def test_phase_quotient_limit():
 
 def test_no_mark_zeroes_results():
     recording = channel.record(2048, 2000, 0.0, 8, 502)
-    registers = gen_cases.case_registers({}, 10, channel.design_equalizer(10), None)
+    registers = gen_cases.case_registers({}, gen_cases.EQ_TAPS, channel.design_equalizer(gen_cases.EQ_TAPS), None)
     position, peak = run_fragment(recording["samples"], registers)["search"]["best"]
     assert position and peak
     registers["SEARCH_THRESH"] = (peak + 1) & 0x1FFF
@@ -332,7 +332,7 @@ def test_pre_roll_and_decision_count():
 
 def test_decision_r_is_step_r_plus_4():
     recording = channel.record(1024, 980, 0.002, 5, 23)
-    registers = gen_cases.case_registers({"offset": 0.002}, 10, channel.design_equalizer(10), None)
+    registers = gen_cases.case_registers({"offset": 0.002}, gen_cases.EQ_TAPS, channel.design_equalizer(gen_cases.EQ_TAPS), None)
     result = run_fragment(recording["samples"], registers, trace=True)
     trace = result["trace"]
     count = result["count"]
@@ -377,7 +377,7 @@ def test_cases_write_loop_freq():
 def test_recurrence_delays():
     count = 2048
     recording = channel.record(count, 2000, 0.004, 7, 9)
-    registers = gen_cases.case_registers({}, 10, channel.design_equalizer(10), None)
+    registers = gen_cases.case_registers({}, gen_cases.EQ_TAPS, channel.design_equalizer(gen_cases.EQ_TAPS), None)
     result = run_fragment(recording["samples"], registers, trace=True)
     trace = result["trace"]
     kg = (registers["LOOP_CFG"] >> 8) & 15
@@ -393,9 +393,9 @@ def test_recurrence_delays():
                                   "short_b"])
 def test_loops_converge(name):
     case = next(case for case in gen_cases.CASES if case["name"] == name)
-    coefficients = channel.design_equalizer(10)
+    coefficients = channel.design_equalizer(gen_cases.EQ_TAPS)
     predictor = channel.design_predictor(coefficients)
-    words, result, recording = gen_cases.build_case(case, 10, coefficients, predictor)
+    words, result, recording = gen_cases.build_case(case, gen_cases.EQ_TAPS, coefficients, predictor)
     errors = gen_cases.bit_errors(result, recording)
     assert errors["compared"] > 0
     assert errors["settled"] == 0
