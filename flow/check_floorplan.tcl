@@ -288,6 +288,8 @@ expect {$unplaced == 0} "every instance placed ($unplaced not)"
 
 # pins by edge
 set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+# io.tcl restricts both groups to 15 um either side of the centre; a pin on the last slot may sit a few nm past it
+set span [expr {round(15.05 * $dbu)}]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set misplaced {}
 set high_pins {}
@@ -307,10 +309,10 @@ foreach bterm [$block getBTerms] {
     set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
     if {[string match fe_* $name]} {
         set side north
-        set ok [expr {[$box yMax] == [$die yMax] && abs([$box xMin] - $centre) <= 15 * $dbu}]
+        set ok [expr {[$box yMax] == [$die yMax] && abs([$box xCenter] - $centre) <= $span}]
     } elseif {[string match ldpc_* $name]} {
         set side south
-        set ok [expr {[$box yMin] == [$die yMin] && abs([$box xMin] - $centre) <= 15 * $dbu}]
+        set ok [expr {[$box yMin] == [$die yMin] && abs([$box xCenter] - $centre) <= $span}]
     } elseif {$name eq "core_clk"} {
         set side "west at mid height"
         set ok [expr {[$box xMin] == [$die xMin] && abs(([$box yMin] + [$box yMax]) / 2 - $middle) <= $dbu}]

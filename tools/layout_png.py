@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Draw a placed DEF as a small PNG: srams, flops, other cells and pins."""
+# make layout-png draws runs/place.png with this script
 import argparse
 import re
 import struct

@@ -11,15 +11,52 @@ SS corner.
 
 ![Placed smr: upright SRAMs in facing pairs (grey), flops (blue), clock gates (orange), other cells (green), pins (red)](runs/place.png)
 
-The design is not signed off. It is placed, not yet routed.
+The design is not signed off. It is placed, not yet routed, and the RTL is
+not frozen.
 
 ## Targets and results
 
-FIGURES_TABLE
+Figures come from commit 84fa1f8 (RTL and flow as in this commit but for
+the floorplan check's pin tolerance), in a clean checkout run of `make test`
+unless the row says otherwise. Placed timing uses placement parasitics and
+ideal clocks, so it is an estimate until the clock tree and routing exist,
+and every figure that involves the SRAMs rests on their typical-only view.
+
+| Target | Limit | Measured | Source |
+| --- | --- | --- | --- |
+| Bit-exact against the reference model | every bench run | 12 of 12 runs pass | signoff bench, 16 of 16 items |
+| Fragment cycles, full capture, 1,024 window | at most 24,000 | 22,968 | bench workload (bench_fragment_cycles) |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, WNS at least -50 ps when placed | WNS +50.5 ps, TNS 0 (placed) | make placed-timing, runs/placement.rst |
+| Hold at FF | no negative slack | not measured (no clock tree) | |
+| Timing loop latency | at most 14 cycles | 11 cycles | specification stage table; unit checks against the model's loop delays |
+| Equalizer length | 8 to 14, nearest 50,000 placed cells | 14 (40,097 placed cells without taps) | runs/outline.rst, runs/placement.rst |
+| Outline | 4:1 at 53% starting utilization | core 339.120 x 84.510 um, die 343.172 x 88.793 um | 2_1_floorplan.log |
+| Pin edges, macro orientation, keep-outs, layers | per the plan | pass | make check-floorplan |
+| Scan | 8 chains, chain 7 on apb_clk | 8 chains, 5,696 scan flops, all stitched | make check-floorplan |
+| SLVT share | at most 35% of cells | 12.7% of placed cells | OpenROAD count on 3_place.odb, not yet an own check |
+| Coverage | 90% of lines and branches | 98.7% lines, 97.9% branches | signoff coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | signoff mutants |
+| Fanout in the detection pipeline | at most 24 loads after routing | not measured (not routed) | |
+| Static IR drop, SRAMs at 3 mW | at most 3% per rail | not analysed | |
+| Sign-off | SIGNOFF PASS | not run beyond lock, design, bench, coverage, mutants and --early | |
+
 
 ## Open items
 
-OPEN_ITEMS
+- The design is placed, not routed: clock tree, routing, GDS and the full
+  `signoff run` are the next stage, and every check that needs them is open.
+- The turned SRAMs of the plan failed pin access, so the floorplan uses the
+  plan's fallback of upright SRAMs in facing pairs (runs/macro_access.rst).
+  An upright SRAM leaves under 0.5 um of core height, and the plan's
+  floorplan has not yet been reviewed again for this change.
+- Two mutants survive with no test that shows them at the ports
+  (tb/README.rst).
+- The project's own checks for the Vt mix, the fanout limit, the timing loop
+  latency, the scan shift simulation and the four-state reset simulation are
+  not written yet.
+- The loop filter, integrator and gain clamps are not reached by any bench
+  case.
+
 
 ## Documents
 
