@@ -286,6 +286,21 @@ foreach inst [$block getInsts] {
 }
 expect {$unplaced == 0} "every instance placed ($unplaced not)"
 
+# supplies: every supply pin on its net, and each net in one piece
+set floating {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+expect {[llength $floating] == 0} "every supply pin on a supply net ([llength $floating] not) [lrange $floating 0 4]"
+foreach net {VDD VSS} {
+    set failed [catch {check_power_grid -net $net} connected]
+    expect {!$failed && $connected == 1} "$net grid in one piece"
+}
+
 # pins by edge
 set centre [expr {([$die xMin] + [$die xMax]) / 2}]
 # io.tcl restricts both groups to 15 um either side of the centre; a pin on the last slot may sit a few nm past it

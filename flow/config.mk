@@ -48,3 +48,4 @@ export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/detail_place.tcl

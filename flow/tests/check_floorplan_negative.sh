@@ -38,3 +38,17 @@ TCL
 openroad -exit -no_init $work/move_pin.tcl > $work/move_pin.log 2>&1 || { echo "could not move the pin ($work/move_pin.log)"; exit 1; }
 run_check $work/moved_pin.odb flow/config.mk $work/pin.log
 expect_failure pin $work/pin.log $? "pins on the north edge fe_valid"
+
+cat > $work/cut_supply.tcl <<TCL
+read_db $placed
+set inst [lindex [[ord::get_db_block] getInsts] 100]
+foreach iterm [\$inst getITerms] {
+    if {[[\$iterm getMTerm] getSigType] eq "POWER"} {
+        \$iterm disconnect
+    }
+}
+write_db $work/cut_supply.odb
+TCL
+openroad -exit -no_init $work/cut_supply.tcl > $work/cut_supply.log 2>&1 || { echo "could not cut the supply ($work/cut_supply.log)"; exit 1; }
+run_check $work/cut_supply.odb flow/config.mk $work/supply.log
+expect_failure supply $work/supply.log $? "every supply pin on a supply net"

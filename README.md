@@ -66,6 +66,7 @@ and every figure that involves the SRAMs rests on their typical-only view.
 | doc/interface.rst | ports, APB crossing, registers, and the outcome of requests that meet and of resets |
 | doc/design_review.rst | review findings, their fixes and the runs that cover them |
 | doc/floorplan.rst | outline, SRAM placement, power grid and clocking, derived from the synthesized area |
+| doc/integration.rst | what the chip integration provides and can rely on |
 | tb/README.rst | the testbench's runs and what they cover |
 | tests/cases/README.rst | the generated test cases |
 | runs/README.rst | the table of flow runs and the record of each decisive run |
