@@ -16,9 +16,11 @@ not frozen.
 
 ## Targets and results
 
-Figures come from commit 84fa1f8 (RTL and flow as in this commit but for
-the floorplan check's pin tolerance), in a clean checkout run of `make test`
-unless the row says otherwise. Placed timing uses placement parasitics and
+Figures come from commit 84fa1f8, in a clean-checkout run of `make test`,
+unless the row says otherwise. The later commits change no RTL or
+constraint: they judge a boundary pin by its centre in the floorplan check,
+and connect the placement buffers to the supplies before detailed
+placement, which moves no cell. Placed timing uses placement parasitics and
 ideal clocks, so it is an estimate until the clock tree and routing exist,
 and every figure that involves the SRAMs rests on their typical-only view.
 
