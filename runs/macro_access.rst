@@ -60,12 +60,16 @@ used this floorplan at EQ_TAPS = 10 (42,522 synthesized cells, core 339.228 x
    [INFO PSM-0040] All shapes on net VDD are connected.
    [INFO PSM-0040] All shapes on net VSS are connected.
 
-Every sram showed the same via counts. The RTL changed between the two runs,
-which accounts for the different net counts, and the first placement was also
-made while the flow's constraints still left test_mode free, so the timing rows
-below compare more than the floorplan. The placed timing is OpenSTA on
-3_place.odb with the slow Liberty views, the func mode of flow/sdc/smr.sdc and
-placement parasitics (estimate_parasitics -placement).
+Every sram showed the same via counts. A later run at EQ_TAPS = 14, on the
+present RTL, gave the same result with 1,538 nets and 6,957 pins (156
+violations in the first pass, none after the fourth, no overflow).
+
+The RTL changed between the two runs of the table below, which accounts for
+the different net counts, and the first placement was also made while the
+flow's constraints still left test_mode free, so the timing rows compare more
+than the floorplan. The placed timing is OpenSTA on 3_place.odb with the slow
+Liberty views, the func mode of flow/sdc/smr.sdc and placement parasitics
+(estimate_parasitics -placement).
 
 .. list-table::
    :header-rows: 1

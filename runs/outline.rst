@@ -8,8 +8,8 @@ of it, at a height of a quarter of its length, with 2 um between core and die
 areas are those of the LEF views, so each sram counts 1,404.48 um2 and the
 seven together 9,831.36 um2.
 
-Each row below is a synthesis and floorplan run of one and the same RTL, with
-the equalizer length given on the command line (``make floorplan EQ_TAPS=N``).
+Each row of the first table is a synthesis and floorplan run of one and the
+same RTL, with the equalizer length given on the command line (``make floorplan EQ_TAPS=N``).
 The figures come from synth_stat.txt and from the IFP lines of
 2_1_floorplan.log. The core height moves in whole rows of 0.27 um.
 
@@ -83,6 +83,32 @@ The placed cell count, without tap and end cells, was 42,207 at EQ_TAPS = 10
 and 44,867 at EQ_TAPS = 14 (``make place``; the run at 14 still left test_mode
 free in the flow's constraints). The clock tree and the hold buffers on the
 sram inputs come later and add to both.
+
+The RTL then moved the adders of its deepest stages across the existing
+stages, and EQ_TAPS became 14. One intermediate netlist of that work gave
+38,857 cells and 14,974 um2, for which initialize_floorplan made 310 rows
+(83.70 um), too low for the upright srams, so the outline at RTL freeze must
+keep at least 312 rows. The present RTL gives enough:
+
+.. list-table::
+   :header-rows: 1
+
+   * - EQ_TAPS
+     - Synthesized cells
+     - Standard cell area (um2)
+     - Core (um)
+     - Core area (um2)
+     - Die (um)
+     - Die area (um2)
+     - Placed cells
+   * - 14
+     - 40,815
+     - 5,411
+     - 339.120 x 84.510
+     - 28,659
+     - 343.172 x 88.793
+     - 30,471
+     - 40,097
 
 The outline is to be fixed at RTL freeze from the synthesized netlist of that
 day, by DIE_AREA and CORE_AREA in place of CORE_UTILIZATION.
