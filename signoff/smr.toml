@@ -1,10 +1,13 @@
 include = "signoff/smr.limits.toml"
 design = "design.json"
 
+[vars]
+final = "build/flow/results/asap7/smr/base/6_final"
+
 [files]
 synth = "build/flow/results/asap7/smr/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/smr/base/6_final.odb"
-gds = "build/flow/results/asap7/smr/base/6_final.gds"
+odb = "$final.odb"
+gds = "$final.gds"
 
 [[mode]]
 name = "func"
@@ -52,3 +55,38 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.3]
 output_ns = [0.0, 0.3]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.pin_sampled"]
+modes = ["func"]
+reason = "the core reset pin is asynchronous and reaches the core registers only through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb_reset_sync.pin_sampled"]
+modes = ["func"]
+reason = "the APB reset pin is asynchronous and reaches the APB registers only through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed, so the tester drives both resets straight to the registers and holds them inactive during shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.access_request", "u_regs.access_acknowledge", "u_regs.core_in_reset", "u_control.irq_level"]
+reason = "request and acknowledge of the four-phase register handshake, the core's in-reset flag and the interrupt level, each a level held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.access_address", "u_apb_bridge.access_write", "u_apb_bridge.access_wdata"]
+reason = "held in the bridge from the request until the acknowledge returns, and loaded into the register block only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_rdata"]
+reason = "held in the register block from the read until the request falls, and loaded into apb_prdata only on the synchronized acknowledge"

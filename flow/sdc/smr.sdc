@@ -37,6 +37,8 @@ if {$sdc_mode eq "func"} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {core_clk apb_clk}]
 set_load 5 [all_outputs]
+# the specification's fanout limit, applied to every net so that repair splits them
+set_max_fanout 24 [current_design]
 
 # derates
 set_timing_derate -early -cell_delay 0.95
