@@ -38,6 +38,10 @@ CASES = [
     {"name": "edge_below", "count": 512, "mark": 476, "offset": 0.001, "phase": 18, "seed": 406, "amplitude": 2.0,
      "search_len": 5, "search_thresh": -4096, "gain_init": 4095},
     {"name": "satbm", "count": 2048, "mark": 2010, "offset": 0.001, "phase": 12, "seed": 501, "bms": 0},
+    {"name": "clamp_upper", "count": 512, "mark": 470, "offset": 0.0, "phase": 0, "seed": 508, "amplitude": 2.0,
+     "loop_freq": 0x7FFFFF, "kg": 0, "coefficient": -512, "search_thresh": 0},
+    {"name": "clamp_lower", "count": 480, "mark": 440, "offset": 0.0, "phase": 0, "seed": 505, "amplitude": 0.05,
+     "noise": 0.5, "loop_freq": 0x800000, "gain_init": 4095, "search_thresh": 0},
     {"name": "nomark", "count": 2048, "mark": 2000, "offset": 0.0, "phase": 8, "seed": 502, "threshold": "above"},
     {"name": "short_a", "count": 512, "mark": 470, "offset": -0.002, "phase": 20, "seed": 601, "threshold": "equal"},
     {"name": "short_b", "count": 512, "mark": 470, "offset": 0.003, "phase": 9, "seed": 603, "amplitude": 1.04,
@@ -46,6 +50,8 @@ CASES = [
 
 
 def case_loop_freq(case):
+    if "loop_freq" in case:
+        return case["loop_freq"]
     if not case.get("preset", True):
         return 0
     return loop_freq(case.get("offset", 0.0))
@@ -58,11 +64,13 @@ def case_registers(case, eq_taps, coefficients, predictor):
         "SEARCH_THRESH": case.get("search_thresh", SEARCH_THRESH) & 0x1FFF,
         "MARK": channel.mark_template(),
         "GAIN_INIT": case.get("gain_init", 256),
-        "LOOP_CFG": loop_cfg(KP, KI, KG),
+        "LOOP_CFG": loop_cfg(KP, KI, case.get("kg", KG)),
         "LOOP_FREQ": case_loop_freq(case),
         "BM_CFG": bm_cfg(case.get("bms", 6), case.get("erase", 127)),
         "EQ_COEF": list(coefficients),
     })
+    if "coefficient" in case:
+        registers["EQ_COEF"] = [case["coefficient"]] * eq_taps
     if case.get("predictor"):
         p1, p2 = predictor
         registers["NP_COEF"] = np_coef(p1, p2)
@@ -74,7 +82,7 @@ def build_case(case, eq_taps, coefficients, predictor):
     recording = {"samples": []}
     if case["count"]:
         recording = channel.record(case["count"], case["mark"], case["offset"], case["phase"], case["seed"],
-                                   case.get("amplitude", 1.0))
+                                   case.get("amplitude", 1.0), case.get("noise", channel.NOISE))
     samples = recording["samples"]
     registers = case_registers(case, eq_taps, coefficients, predictor)
     hint_group = case.get("hint_group")

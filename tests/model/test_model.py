@@ -367,11 +367,13 @@ def test_loop_freq_sets_integrator():
 
 def test_cases_write_loop_freq():
     without_preset = {"off_fast_p31", "short_b"}
+    at_limit = {"clamp_upper": (0x7FFFFF, 0), "clamp_lower": (0x800000, 2)}
     for case in gen_cases.CASES:
         writes = dict(read_case(os.path.join(CASES_DIR, case["name"] + ".hex"))["writes"])
         expected = 0 if case["name"] in without_preset else smr_model.loop_freq(case.get("offset", 0.0))
+        expected, kg = at_limit.get(case["name"], (expected, 2))
         assert writes[smr_model.REGISTER_OFFSET["LOOP_FREQ"]] == expected, case["name"]
-        assert writes[smr_model.REGISTER_OFFSET["LOOP_CFG"]] == smr_model.loop_cfg(6, 7, 2)
+        assert writes[smr_model.REGISTER_OFFSET["LOOP_CFG"]] == smr_model.loop_cfg(6, 7, kg), case["name"]
 
 
 def test_recurrence_delays():
@@ -387,6 +389,41 @@ def test_recurrence_delays():
         assert trace["tau"][k + 1] == trace["tau"][k] - 65536 - adj
         assert trace["g"][k + 1] == min(max(trace["g"][k] - ((eg * 16) >> kg), 0), (1 << 20) - 1)
     assert len(trace["tau"]) == result["count"] + 4 + 31
+
+
+def limits_reached(name):
+    case = read_case(os.path.join(CASES_DIR, name + ".hex"))
+    registers, taps = registers_from_writes(case["writes"])
+    fields = smr_model.Fields(registers, taps)
+    trace = run_fragment(case["samples"], registers, None, taps, trace=True)["trace"]
+    reached = set()
+    for k in range(len(trace["g"]) - 1):
+        eg = trace["eg"][k - 6] if k >= 6 else 0
+        gain = trace["g"][k] - ((eg * 16) >> fields.kg)
+        adj = (trace["te"][k] << fields.kp) + (trace["integrator"][k] >> 8)
+        integrator = trace["integrator"][k] + (trace["te"][k] << fields.ki)
+        reached |= {limit for limit, hit in [
+            ("gain low", gain < 0), ("gain high", gain > (1 << 20) - 1),
+            ("adj low", adj < -32767), ("adj high", adj > 32767),
+            ("integrator low", integrator < -(1 << 23)), ("integrator high", integrator > (1 << 23) - 1)] if hit}
+    return reached
+
+
+def test_clamp_cases_reach_every_limit():
+    assert limits_reached("clamp_upper") == {"gain low", "adj high", "integrator high"}
+    assert limits_reached("clamp_lower") == {"gain high", "adj low", "integrator low"}
+    assert limits_reached("short_a") == set()
+
+
+# the satbm run takes clamp_lower straight after clamp_upper, and the scan start must not
+# depend on the window of the search before
+def test_clamp_windows_are_32_apart():
+    tops = []
+    for name in ("clamp_upper", "clamp_lower"):
+        case = read_case(os.path.join(CASES_DIR, name + ".hex"))
+        registers, _ = registers_from_writes(case["writes"])
+        tops.append(search_window(len(case["samples"]), None, registers["SEARCH_LEN"])[0])
+    assert tops[0] - tops[1] == 32
 
 
 @pytest.mark.parametrize("name", ["off_slow_p0", "off_slow_p31", "off_fast_p0", "off_fast_p31", "workload", "hint",
