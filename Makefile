@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 ICG_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all test venv tables cases model-test lint bench signoff-bench signoff-ci flow-ci early clean
+.PHONY: all test venv tables cases model-test lint bench signoff-bench signoff-ci flow-ci early signoff own-checks clean
 
 all: bench
 
@@ -61,10 +61,33 @@ flow-ci: place check-floorplan test-check-floorplan early
 early: place
 	$(SIGNOFF) run signoff/smr.toml --early $(FLOW_RESULTS)/3_place.odb -j 4 --out build/signoff/early
 
+# full sign-off: the layout from this checkout, the sign-off command and the project's own checks
+OWN_CHECKS = check-floorplan-final scan-shift reset-sim loop-latency vt-mix fanout
+signoff: finish
+	$(SIGNOFF) run signoff/smr.toml -j 8 --out build/signoff/full; echo $$? > build/signoff/full.status
+	$(MAKE) --no-print-directory own-checks
+	[ "$$(cat build/signoff/full.status)" = 0 ]
+
+# an own check that fails is open where signoff/pending lists it under its own name
+own-checks:
+	mkdir -p build/own
+	failed=0; \
+	for check in $(OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check > build/own/$$check.log 2>&1; then \
+			echo "$$check: PASS"; \
+		elif grep -q "^$$check " signoff/pending 2>/dev/null; then \
+			echo "$$check: OPEN ($$(tail -1 build/own/$$check.log))"; \
+		else \
+			echo "$$check: FAIL ($$(tail -1 build/own/$$check.log))"; failed=1; \
+		fi; \
+	done; \
+	exit $$failed
+
 signoff-bench:
 	$(SIGNOFF) run signoff/smr.toml --only lock,design,bench --out build/signoff/bench
 
 -include flow/flow.mk
+-include checks/*.mk
 
 clean:
 	rm -rf build/bench build/signoff

@@ -36,6 +36,7 @@ export CORE_ASPECT_RATIO = 0.25
 export CORE_MARGIN = 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/scripts/io.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/floorplan.tcl
@@ -49,3 +50,19 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/detail_place.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_tree_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/clock_tree_post.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# timing is repaired in the post-tree hook, once the port budgets follow the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 20
+export TNS_END_PERCENT = 100
+
+# routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_report_pre.tcl

@@ -5,18 +5,17 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # the platform overwrites DONT_USE_CELLS, so it goes on the command line
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-	NUM_CORES=4 EQ_TAPS=$(EQ_TAPS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+	NUM_CORES=8 EQ_TAPS=$(EQ_TAPS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: synth floorplan place macro-access check-floorplan test-check-floorplan placed-timing layout-png
+FLOW_STAGES = synth floorplan place cts route finish
 
-synth:
-	$(ORFS) synth
+.PHONY: $(FLOW_STAGES) macro-access check-floorplan check-floorplan-final test-check-floorplan placed-timing cts-timing layout-png
 
-floorplan:
-	$(ORFS) floorplan
-
-place:
-	$(ORFS) place
+# results are kept where the content of their inputs is unchanged, whatever the dates
+$(FLOW_STAGES):
+	python3 flow/stage_stamps.py restore --work $(FLOW_WORK)
+	$(ORFS) $@
+	python3 flow/stage_stamps.py record $@ --work $(FLOW_WORK)
 
 macro-access: place
 	mkdir -p $(FLOW_WORK)/macro_access
@@ -28,6 +27,10 @@ check-floorplan: place
 	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_CONFIG=flow/config.mk \
 		openroad -exit -no_init -threads 4 flow/check_floorplan.tcl
 
+check-floorplan-final: finish
+	PLACED_ODB=$(FLOW_RESULTS)/6_final.odb FLOW_CONFIG=flow/config.mk \
+		openroad -exit -no_init -threads 4 flow/check_floorplan.tcl
+
 test-check-floorplan: place
 	flow/tests/check_floorplan_negative.sh $(FLOW_RESULTS)/3_place.odb
 
@@ -35,6 +38,14 @@ placed-timing: place
 	ODB=$(FLOW_RESULTS)/3_place.odb openroad -exit -no_init -threads 4 flow/scripts/placed_timing.tcl \
 		> $(FLOW_WORK)/placed_timing.log 2>&1
 	grep -E "^(tns|wns|worst slack)" $(FLOW_WORK)/placed_timing.log
+
+# after the tree, with propagated clocks, at both corners
+cts-timing: cts
+	for corner in SS FF; do \
+		CORNER_NAME=$$corner CLOCK_TREE_BUILT=1 ODB=$(FLOW_RESULTS)/4_cts.odb \
+			openroad -exit -no_init -threads 4 flow/scripts/placed_timing.tcl > $(FLOW_WORK)/cts_timing_$$corner.log 2>&1; \
+		echo $$corner; grep -E "^(tns|wns|worst slack)" $(FLOW_WORK)/cts_timing_$$corner.log; \
+	done
 
 # the layout picture of runs/ and the README, drawn from the placed database
 LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef

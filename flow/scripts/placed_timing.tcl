@@ -1,9 +1,11 @@
-# placed timing at the slow corner in one mode (SIGNOFF_MODE, default func), with placement parasitics
+# timing at one corner (CORNER_NAME, default SS) in one mode (SIGNOFF_MODE, default func), with placement parasitics
 set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
 set ::env(SIGNOFF_MODE) $mode
+set corner [expr {[info exists ::env(CORNER_NAME)] ? $::env(CORNER_NAME) : "SS"}]
+set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 foreach flavour {LVT RVT SLVT} {
-    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_SS_nldm_*.lib*]] {
+    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_${corner}_nldm_*.lib*]] {
         read_liberty $lib
     }
 }
@@ -11,6 +13,9 @@ read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_db $::env(ODB)
 read_sdc flow/sdc/smr.sdc
 source $platform/setRC.tcl
+if {$::clock_tree_built} {
+    set_wire_rc -clock -layer M5
+}
 estimate_parasitics -placement
 
 report_tns

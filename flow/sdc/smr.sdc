@@ -94,6 +94,12 @@ if {$sdc_mode ne "func"} {
     set_input_delay {*}$apb_reference -max $scan_budget -add_delay [get_ports scan_en]
     set_input_delay {*}$apb_reference -min 0 -add_delay [get_ports scan_en]
 }
+if {$sdc_mode eq "flow"} {
+    # The flow times at the functional period with scan_en free, so that shift paths get hold repair.
+    # scan_en only changes between shifts at the 10 ns shift period, which the shift mode signs off, so
+    # the flow bounds it by that period less the tester's share, whichever clock captures it.
+    set_max_delay 7000 -from [get_ports scan_en]
+}
 
 # resets
 set_input_delay {*}$core_reference 0 [get_ports core_rst_n]

@@ -1,0 +1,102 @@
+# Make compares dates, and a new checkout dates every source anew. Before each flow call the results
+# of every stage whose inputs have the recorded content are dated after those inputs, in stage order,
+# up to the first stage that differs; make rebuilds from there. Hashes are recorded after a call
+# that succeeded.
+
+import argparse
+import glob
+import hashlib
+import os
+import sys
+import time
+
+STAGES = [
+    ("synth", ["rtl/*.sv", "flow/config.mk", "flow/flow.mk", "flow/sdc/smr.sdc",
+               "flow/scripts/synth_keep.tcl"]),
+    ("floorplan", ["flow/scripts/outline.tcl", "flow/scripts/scan_swap.tcl", "flow/scripts/io.tcl",
+                   "flow/scripts/floorplan.tcl", "flow/scripts/pdn.tcl"]),
+    ("place", ["flow/scripts/scan_stitch.tcl", "flow/scripts/detail_place.tcl"]),
+    ("cts", ["flow/scripts/clock_tree_pre.tcl", "flow/scripts/clock_tree_post.tcl"]),
+    ("route", []),
+    ("finish", ["flow/scripts/final_report_pre.tcl"]),
+]
+
+# result files by stage, from the flow's own naming
+PREFIXES = {"synth": ("1_", "clock_period.txt", "mem.json"), "floorplan": ("2_",), "place": ("3_",),
+            "cts": ("4_",), "route": ("5_", "route.guide"), "finish": ("6_",)}
+
+
+def stage_hashes():
+    hashes = {}
+    digest = hashlib.sha256()
+    for stage, patterns in STAGES:
+        for pattern in patterns:
+            names = sorted(glob.glob(pattern))
+            if not names and "*" not in pattern:
+                sys.exit(f"stage_stamps: {pattern} is missing")
+            for name in names:
+                digest.update(name.encode())
+                with open(name, "rb") as source:
+                    digest.update(source.read())
+        hashes[stage] = digest.hexdigest()
+        digest = hashlib.sha256(hashes[stage].encode())
+    return hashes
+
+
+def stage_files(results, logs, stage):
+    files = [os.path.join(results, name) for name in os.listdir(results)
+             if name.startswith(PREFIXES[stage])]
+    if stage == "finish":
+        files += glob.glob(os.path.join(logs, "6_*"))
+    return sorted(files, key=os.path.getmtime)
+
+
+def restore(args, hashes):
+    if not os.path.isdir(args.results):
+        return
+    moment = time.time()
+    for path in sorted(glob.glob(os.path.join(args.work, "objects", "**"), recursive=True)):
+        os.utime(path, (moment, moment))
+    for stage, _ in STAGES:
+        stamp = os.path.join(args.stamps, stage)
+        if not os.path.exists(stamp) or open(stamp).read().strip() != hashes[stage]:
+            print(f"stage_stamps: {stage} and later are rebuilt")
+            return
+        files = stage_files(args.results, args.logs, stage)
+        if not files:
+            print(f"stage_stamps: {stage} has no results, rebuilt")
+            return
+        for path in files:
+            moment += 0.001
+            os.utime(path, (moment, moment))
+        print(f"stage_stamps: {stage} kept ({len(files)} files)")
+
+
+def record(args, hashes):
+    os.makedirs(args.stamps, exist_ok=True)
+    for stage, _ in STAGES:
+        with open(os.path.join(args.stamps, stage), "w") as stamp:
+            stamp.write(hashes[stage] + "\n")
+        if stage == args.stage:
+            return
+    sys.exit(f"stage_stamps: unknown stage {args.stage}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("action", choices=["restore", "record"])
+    parser.add_argument("stage", nargs="?")
+    parser.add_argument("--work", default="build/flow")
+    args = parser.parse_args()
+    args.results = os.path.join(args.work, "results/asap7/smr/base")
+    args.logs = os.path.join(args.work, "logs/asap7/smr/base")
+    args.stamps = os.path.join(args.work, "stamps")
+    hashes = stage_hashes()
+    if args.action == "restore":
+        restore(args, hashes)
+    else:
+        record(args, hashes)
+
+
+if __name__ == "__main__":
+    main()

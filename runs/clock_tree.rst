@@ -1,0 +1,97 @@
+Clock tree
+==========
+
+The clock tree step runs in three hooks around the tree builder
+(flow/scripts/clock_tree_pre.tcl and clock_tree_post.tcl). Before the tree
+is built, clock wires are estimated on M5 and the seven SRAM clock pins are
+taken off core_clk. After it, each SRAM gets a buffer of its own, the SDC is
+read again so that the port budgets follow the tree, and setup and hold are
+repaired at both corners with a hold margin of 20 ps.
+
+Builder's structure
+-------------------
+
+Most registers sit behind the 116 clock gates. The tree builder therefore
+splits core_clk into a tree that reaches the 115 gates on core_clk and a
+small tree for the 139 ungated registers, and builds a tree below each
+gated clock (431 sinks on the survivor clock, 240 on the search window,
+most others under 60)::
+
+   [INFO CTS-0011]  Clock net "core_clk" for macros has 115 sinks.
+   [INFO CTS-0011]  Clock net "core_clk_regs" for registers has 139 sinks.
+
+First runs: SRAMs on the tree as built
+--------------------------------------
+
+The first hook hung each SRAM clock pin on the nearest leaf buffer of the
+ungated register tree. It stopped at once, because it took a register to be
+a cell named DFF, and the scan swap leaves only SDFH cells::
+
+   [ERROR FLW-0921] clock tree: no ungated leaf of core_clk for u_sram_d0.u_ram
+
+With registers found by the Liberty sequential flag, it ran, but the
+ungated register tree reaches only where its 139 registers are, and its
+leaves are clocked late. u_sram_s4 hung on a leaf 108.7 um away, and every
+SRAM was clocked after the register mean (61 to 190 ps, read from the later
+of the rising and falling arrivals, which the report took at that time).
+Hold repair found 4,857 endpoints short, the worst on the SRAM write data::
+
+   0 | 0 | 0 | 0 | +0.0% | -97.199 | -27339.967 | u_sram_d1.u_ram/wd_in[69]
+
+and crawled at 1,240 iterations with u_sram_s4's data still 140 ps short.
+The run was stopped.
+
+The next run gave each SRAM a buffer of its own, fed from the nearest
+ungated tree buffer. Four SRAMs then took their clock from late leaves of
+the register tree and were clocked 83 to 91 ps after the register mean, and
+hold repair again started from 4,685 short endpoints. It was stopped too.
+
+Both runs also showed setup failures of -182 ps at scan enable pins of APB
+registers. In the flow's SDC, scan_en is left free with an input delay on
+both clocks, so the APB-referenced delay reached core registers through the
+one-period bound on apb to core crossings, and a multicycle path from the
+port did not lift it. The flow now bounds scan_en by 7 ns, the shift period
+less the tester's share. The shift mode still signs it off at 10 ns, and
+neither signed-off mode reads this line.
+
+Final run: an early source and matched buffers
+----------------------------------------------
+
+Each SRAM now gets a BUFx4 beside its clock pin, fed from the nearest
+ungated tree buffer that is at least 60 ps ahead of the register mean, and
+more buffers in series while the SRAM is clocked more than 50 ps ahead.
+Clocking the SRAMs slightly ahead eases their 50 ps input hold and their
+read path, which is the tighter of the two SRAM paths. Arrivals are rising
+edges at SS with placement parasitics (reports/4_clock_tree.rpt)::
+
+   core_clk registers 5565 insertion min 347.1 mean 397.6 max 444.7 ps spread 97.7 ps
+   core_clk sram u_sram_d0.u_ram/clk arrival 340.2 ps (-57.5 ps from the register mean)
+   core_clk sram u_sram_s0.u_ram/clk arrival 369.2 ps (-28.5 ps from the register mean)
+   apb_clk registers 131 insertion min 130.4 mean 138.4 max 153.1 ps spread 22.7 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final run
+     - Figure
+   * - SRAMs against the register mean
+     - -58 to -28 ps (u_sram_d0 took three buffers)
+   * - Hold endpoints short before repair (20 ps margin)
+     - 4,300
+   * - Hold buffers inserted
+     - 5,400 (cell area +2.4%)
+   * - Setup after repair, SS, func
+     - +19.0 ps
+   * - Hold after repair, FF, func
+     - +11.2 ps
+
+Setup and hold come from make cts-timing (flow/scripts/placed_timing.tcl on
+4_cts.odb, one corner a session, propagated clocks, placement parasitics).
+
+Open
+----
+
+Hold repair inserted 5,400 buffers, nearly one for each scan flop. Most
+were on scan-in pins: the chains are stitched by location, so neighbours in
+a chain can sit on different gated branches up to 98 ps apart. Stitching
+each chain within one gated branch where it can would remove most of them.
