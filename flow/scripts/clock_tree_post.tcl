@@ -93,7 +93,7 @@ foreach entry $sram_clock_pins {
         utl::error FLW 921 "clock tree: no early ungated buffer of $root for [$sram getName]"
     }
     set name "sram_clock_[string map {. _} [$sram getName]]"
-    set buffer [odb::dbInst_create $block $clock_buffer ${name}_0]
+    set buffer [odb::dbInst_create $block $clock_buffer ${name}_buffer_0]
     set net [odb::dbNet_create $block ${name}_0]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$best findITerm Y] getNet]
@@ -126,7 +126,7 @@ for {set round 1} {$round < 4} {incr round} {
         }
         lassign [dict get $sram_buffers [$sram getName]] buffer net name
         set clock_pin [$sram findITerm clk]
-        set extra [odb::dbInst_create $block $clock_buffer ${name}_$round]
+        set extra [odb::dbInst_create $block $clock_buffer ${name}_buffer_$round]
         set extra_net [odb::dbNet_create $block ${name}_$round]
         $extra_net setSigType CLOCK
         $clock_pin disconnect
