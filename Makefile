@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 ICG_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all test venv tables cases model-test lint bench signoff-bench signoff-ci flow-ci early signoff own-checks clean
+.PHONY: all test venv tables cases model-test lint bench signoff-bench signoff-ci flow-ci rtl-checks placed-checks early signoff own-checks clean
 
 all: bench
 
@@ -44,19 +44,29 @@ bench:
 		[ "$$result" = "BENCH PASS" ] || exit 1; \
 	done
 
-# the test command: model tests, sign-off's function checks, and the flow through placement
+# the test command: model tests, sign-off's function checks, the own checks on the RTL, and the flow
+# through placement with the checks of the placed design
 test: model-test
 	$(MAKE) signoff-ci > build/signoff-ci.log 2>&1 & ci=$$!; \
+	$(MAKE) rtl-checks > build/rtl-checks.log 2>&1 & rtl=$$!; \
 	$(MAKE) flow-ci; flow=$$?; \
 	wait $$ci; function=$$?; \
-	cat build/signoff-ci.log; \
-	[ $$flow -eq 0 ] && [ $$function -eq 0 ]
+	wait $$rtl; own=$$?; \
+	cat build/signoff-ci.log build/rtl-checks.log; \
+	[ $$flow -eq 0 ] && [ $$function -eq 0 ] && [ $$own -eq 0 ]
+
+rtl-checks:
+	$(MAKE) --no-print-directory reset-sim test-reset-sim loop-latency test-loop-latency
 
 # sign-off
 signoff-ci:
 	$(SIGNOFF) run signoff/smr.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci
 
-flow-ci: place check-floorplan test-check-floorplan early
+flow-ci: place
+	$(MAKE) --no-print-directory -j 4 -O check-floorplan test-check-floorplan early placed-checks
+
+placed-checks:
+	$(MAKE) --no-print-directory vt-mix fanout test-vt-mix test-fanout scan-shift ODB=$(FLOW_RESULTS)/3_place.odb
 
 early: place
 	$(SIGNOFF) run signoff/smr.toml --early $(FLOW_RESULTS)/3_place.odb -j 4 --out build/signoff/early

@@ -1,11 +1,13 @@
 FLOW_WORK ?= build/flow
+# runs repeat exactly only at a fixed thread count
+FLOW_CORES ?= 8
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/smr/base
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # the platform overwrites DONT_USE_CELLS, so it goes on the command line
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-	NUM_CORES=8 EQ_TAPS=$(EQ_TAPS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+	NUM_CORES=$(FLOW_CORES) EQ_TAPS=$(EQ_TAPS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 FLOW_STAGES = synth floorplan place cts route finish
 

@@ -80,7 +80,32 @@ dict for {inst clock} $clock_of {
 utl::info FLW 921 "scan stitch: [dict size $first_stages] first synchronizer stages kept off chain ends"
 
 # Each chain takes a horizontal band of its domain's flops, out east along the band's upper half
-# and back west along the lower half, so that it starts and ends near the west edge.
+# and back west along the lower half, so that it starts and ends near the west edge. Within each half
+# the flops of one clock gate follow each other, because neighbours on different gated branches of the
+# tree differ in clock arrival and each such pair needs hold buffers on its scan path.
+proc order_half {placed direction} {
+    set groups {}
+    foreach entry $placed {
+        lassign $entry inst x y
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $entry
+    }
+    set centres {}
+    dict for {clock members} $groups {
+        set total 0
+        foreach entry $members {
+            incr total [lindex $entry 1]
+        }
+        lappend centres [list $clock [expr {$total / [llength $members]}]]
+    }
+    set order {}
+    foreach centre [lsort -integer $direction -index 1 $centres] {
+        foreach entry [lsort -integer $direction -index 1 [dict get $groups [lindex $centre 0]]] {
+            lappend order [lindex $entry 0]
+        }
+    }
+    return $order
+}
+
 proc order_band {flops} {
     set placed {}
     foreach inst $flops {
@@ -89,13 +114,9 @@ proc order_band {flops} {
     }
     set placed [lsort -integer -index 2 $placed]
     set half [expr {[llength $placed] / 2}]
-    set lower [lsort -integer -decreasing -index 1 [lrange $placed 0 [expr {$half - 1}]]]
-    set upper [lsort -integer -index 1 [lrange $placed $half end]]
-    set order {}
-    foreach entry [concat $upper $lower] {
-        lappend order [lindex $entry 0]
-    }
-    return $order
+    set lower [order_half [lrange $placed 0 [expr {$half - 1}]] -decreasing]
+    set upper [order_half [lrange $placed $half end] -increasing]
+    return [concat $upper $lower]
 }
 
 set chains {}
