@@ -103,3 +103,52 @@ Second review
      - A held capture can be overwritten by the next read gate before START, and START then recovers the wrong sector.
      - START acts on a held capture. New gates are refused and counted from the end of a held capture until its fragment ends or it is discarded.
      - bench refused
+
+Review of the upright floorplan
+-------------------------------
+
+The turned SRAMs failed pin access, so the floorplan stands them upright in
+facing pairs (doc/floorplan.rst). That change was reviewed against the
+requirements and the plan, with the placed and clock-tree databases read
+for figures. U2 and U3 figures are from OpenSTA with placement parasitics
+on the database after the clock tree step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - U1
+     - serious
+     - The core height follows the synthesized area. An upright SRAM needs 312 rows, which 4:1 at 53% gives only from 5,270 um2 of synthesized cells upward, 2.6% below the present netlist. One intermediate netlist (5,143 um2) gave 310 rows.
+     - The pre-floorplan hook raises the core to 312 rows where the area falls short. The outline declared at RTL freeze (core 339.120 x 84.510 um) holds 313 rows.
+     - make floorplan (FLW-913 where the hook acts); the outline record at RTL freeze
+   * - U2
+     - medium
+     - After the clock tree the worst setup path at SS (ldpc_ready to the link's data register, +19.0 ps) carries 190.8 ps of hold buffers, five of them on the shared port net, because the port flop needs them for hold at FF.
+     - None yet. Hold delay placed after the fanout point, on the port flop's branch alone, would give the enable logic its time back.
+     - signoff slack after routing
+   * - U3
+     - low
+     - The SRAM clock step stops after three buffers without a message, and leaves u_sram_d0 57.5 ps ahead at SS. At FF three sample SRAMs lead by under 20 ps, and they gain nothing against the registers that write them.
+     - The floorplan document says what the step does. The lead is not needed for hold, since the SRAM inputs keep 13.3 ps or more at FF with 28 hold buffers.
+     - reports/4_clock_tree.rpt; signoff hold at FF
+   * - U4
+     - low
+     - The document placed the units among the SRAM pairs. Placement puts capture in the D0/D1 channel, the equalizer at x = 84 um, the branch metrics at 245 um and the Viterbi detector east of S4.
+     - The floorplan document describes the placement as built.
+     - runs/place.png
+   * - U5
+     - low
+     - The pin placer packs 32 of the 36 fe pins and all ldpc pins into 3.3 um at x = 183 to 187 um, 10 of each group over D0 itself.
+     - None yet. The pin regions should be the rows between S3 and D0, about 155 to 184 um.
+     - make check-floorplan, once it holds pins off the SRAMs
+   * - U6
+     - low
+     - The document did not say whether 4:1 and 53% name the core or the die. They hold for the core (4.01, 53.2%) and not for the die (3.86, 50.0%).
+     - The floorplan document names the core.
+     - make floorplan

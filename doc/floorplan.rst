@@ -13,19 +13,27 @@ Outline
 initialize_floorplan sizes the core so that the synthesized standard cells
 and the seven SRAMs (1,404.48 um2 each, 9,831.36 um2 together) take 53% of
 it, at a height of a quarter of its length, with 2 um between core and die.
-The sizes below come from the record Outline from the synthesized area in
-runs/, for the RTL at EQ_TAPS = 10 and 14.
+The 4:1 and 53% name the core; the die, 2 um larger on each side, is 3.86:1
+at 50%. The first sizes below come from the record Outline from the
+synthesized area in runs/, and the last row from the netlist at RTL freeze.
 
-=======  =================  ======================  ===============  ==================
-EQ_TAPS  Standard cells     Core (um)               Core area (um2)  Die (um)
-=======  =================  ======================  ===============  ==================
-10       5,425 um2          339.228 x 84.510        28,668           343.331 x 88.833
-14       5,674 um2          341.982 x 85.320        29,178           346.081 x 89.520
-=======  =================  ======================  ===============  ==================
+=========================  =================  ======================  ===============  ==================
+Netlist                    Standard cells     Core (um)               Core area (um2)  Die (um)
+=========================  =================  ======================  ===============  ==================
+EQ_TAPS = 10, first RTL    5,425 um2          339.228 x 84.510        28,668           343.331 x 88.833
+EQ_TAPS = 14, first RTL    5,674 um2          341.982 x 85.320        29,178           346.081 x 89.520
+EQ_TAPS = 14, RTL freeze   5,411 um2          339.120 x 84.510        28,659           343.172 x 88.793
+=========================  =================  ======================  ===============  ==================
 
 The equalizer length was set to 14 from the placed cell count (42,207 cells
 without taps at 10, 44,867 at 14, against the planned 50,000). The outline
 is fixed at RTL freeze from the netlist of that day.
+
+The core height follows the synthesized area, and an upright SRAM needs 312
+rows of 0.27 um. At 4:1 and 53% that takes at least 5,270 um2 of
+synthesized standard cells. Where a netlist gives less, a pre-floorplan hook
+(flow/scripts/outline.tcl) raises the core to 312 rows and narrows it to
+keep the utilization.
 
 SRAM placement
 --------------
@@ -41,15 +49,19 @@ SRAMs in facing pairs.
 
 An upright SRAM is 84 um high, so each one spans the core from bottom to top,
 raised until its pins sit on M4 tracks. This needs a core of at least
-84.048 um, and the margin is 0.5 um at EQ_TAPS = 10 and 1.3 um at 14. The
-pairs are S0 and S1 around 14% of the length, S2 and S3 around 36%, and D0
-and D1 around 62%, each pair with its pins facing a 20 um logic channel. S4
-stands alone at 84% with its pins facing west. The capture, search and
-reverse reader sit among the sample pairs, the detector between S3 and D0,
-and the writeback and link around the decision pair. The APB bridge and
-register side sit at the west end. The rows are cut 2 um around each SRAM,
-so no cell stands in its halo, and every gap between SRAMs is wide enough for
-logic, so none needs a placement blockage.
+84.048 um, and the outline at RTL freeze (313 rows, 84.510 um) leaves
+0.46 um. The pairs are S0 and S1 around 14% of the length, S2 and S3 around
+36%, and D0 and D1 around 62%, each pair with its pins facing a 20 um logic
+channel. S4 stands alone at 84% with its pins facing west. The rows are cut
+2 um around each SRAM, so no cell stands in its halo, and every gap between
+SRAMs is wide enough for logic, so none needs a placement blockage.
+
+No region binds a unit to a channel, and the placer spreads them by
+connectivity. In the placed design the APB bridge and register block sit at
+the west end, the search and equalizer among the sample pairs (median
+register at x = 84 um for the equalizer), capture in the D0/D1 channel
+(x = 171 um), the branch metrics at 245 um and the Viterbi detector east of
+S4 (311 um).
 
 Pins
 ----
@@ -78,6 +90,24 @@ Clocking
 --------
 
 core_clk enters on the west edge at mid height and apb_clk on the west edge.
-The clock tree is not built yet. The plan for it is a core_clk tree whose
-SRAM clock pins hang on the register tree, with LVT flops and clock buffers,
-and a small apb_clk tree at the west end.
+Flops and clock buffers are LVT, and the tree is built of BUFx12 with its
+wires estimated on M5.
+
+Nearly every register sits behind one of the 116 clock gates. The tree
+builder roots core_clk in the middle of the band, balances a tree to the
+115 gates on core_clk against a small tree for the 139 ungated registers,
+and builds a tree below each gate. This is the builder's own structure, not
+the trunk along the band that the plan names, and the skew between gated
+branches is what the hold repair of the scan paths pays for.
+
+The SRAM clock pins are taken off core_clk before the tree is built, so
+that they do not form a tree of their own. Afterwards each SRAM gets a
+buffer beside its clock pin, fed from the nearest ungated tree buffer that
+is at least 60 ps ahead of the register mean, with more buffers in series
+until the SRAM is clocked 20 to 50 ps ahead of that mean. The small lead
+eases both the 50 ps hold at the SRAM inputs and the SRAM read path.
+
+apb_clk has its own tree at the west end, where the APB bridge and the
+register block are placed. Insertion delay and spread at both clocks, and
+each SRAM's offset from the register mean, are written by the clock tree
+step to reports/4_clock_tree.rpt.
