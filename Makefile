@@ -72,9 +72,12 @@ early: place
 	$(SIGNOFF) run signoff/smr.toml --early $(FLOW_RESULTS)/3_place.odb -j 4 --out build/signoff/early
 
 # full sign-off: the layout from this checkout, the sign-off command and the project's own checks
-OWN_CHECKS = check-floorplan-final scan-shift reset-sim loop-latency vt-mix fanout
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+OWN_CHECKS = check-floorplan-final scan-shift reset-sim loop-latency vt-mix fanout \
+	test-check-floorplan test-scan-shift test-reset-sim test-loop-latency test-vt-mix test-fanout
 signoff: finish
-	$(SIGNOFF) run signoff/smr.toml -j 8 --out build/signoff/full; echo $$? > build/signoff/full.status
+	mkdir -p build/signoff
+	$(SIGNOFF) run signoff/smr.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/full; echo $$? > build/signoff/full.status
 	$(MAKE) --no-print-directory own-checks
 	[ "$$(cat build/signoff/full.status)" = 0 ]
 

@@ -1,5 +1,7 @@
 include = "signoff/smr.limits.toml"
 design = "design.json"
+# about 50,000 cells and seven SRAMs: the gate-level runs and the proofs need longer than the defaults
+patience = 4
 
 [vars]
 final = "build/flow/results/asap7/smr/base/6_final"
