@@ -87,9 +87,12 @@ checkout; `make` rebuilds every result from committed files.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, the floorplan and scan check with its negative test, and `signoff run --early` on the placed database |
+| `make test` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the reset and loop-latency checks with their negative tests, the flow through placement, and on the placed database the floorplan and scan check, the Vt mix, fanout and scan shift checks (with negatives for the first three) and `signoff run --early` |
+| `make signoff` | the flow from this checkout to GDS, the full `signoff run`, and every own check with its negative test on the final database |
 | `make bench` | the twelve testbench runs in Verilator, outside sign-off |
 | `make cases`, `make tables` | regenerate tests/cases and rtl/smr_tables_pkg.sv from the model |
-| `make synth`, `make floorplan`, `make place` | the flow stages (ORFS with the project's hooks) |
-| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages (ORFS with the project's hooks); a stage whose inputs have the recorded content is kept whatever the files' dates (flow/stage_stamps.py) |
+| `make placed-timing`, `make cts-timing` | OpenSTA on the placed database (SS) and after the clock tree (SS and FF) |
+| `make check-floorplan`, `check-floorplan-final` | hold the placed or final design to the floorplan and scan targets |
+| `make scan-shift`, `reset-sim`, `loop-latency`, `vt-mix`, `fanout` | the own checks (checks/); each has a `test-` target that passes only where the check fails on a bad input |
 | `make macro-access` | routes the SRAM nets alone on the placed design |
