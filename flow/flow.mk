@@ -49,12 +49,9 @@ cts-timing: cts
 		echo $$corner; grep -E "^(tns|wns|worst slack)" $(FLOW_WORK)/cts_timing_$$corner.log; \
 	done
 
-# the layout picture of runs/ and the README, drawn from the placed database
+# the layout picture of runs/ and the README, drawn from the final database
 LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
-layout-png: place
-	echo "read_db $(FLOW_RESULTS)/3_place.odb" > $(FLOW_WORK)/write_def.tcl
-	echo "write_def $(FLOW_WORK)/3_place.def" >> $(FLOW_WORK)/write_def.tcl
-	openroad -exit -no_init $(FLOW_WORK)/write_def.tcl > $(FLOW_WORK)/write_def.log 2>&1
-	$(PYTHON_EXE) tools/layout_png.py $(FLOW_WORK)/3_place.def runs/place.png --width 900 \
+layout-png: finish
+	$(PYTHON_EXE) tools/layout_png.py $(FLOW_RESULTS)/6_final.def runs/layout.png --width 900 \
 		--lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
 		$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF_DIR)/fakeram_256x128.lef

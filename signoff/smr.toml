@@ -92,3 +92,13 @@ reason = "held in the bridge from the request until the acknowledge returns, and
 scheme = "qualified"
 from = ["u_regs.access_rdata"]
 reason = "held in the register block from the read until the request falls, and loaded into apb_prdata only on the synchronized acknowledge"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[30]"]
+reason = "no register has a field in bit 30 (the register map in doc/interface.rst), so the bit always reads zero"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word-aligned, so the two low address bits select nothing, and no writable field reaches bit 30 or 31"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# make layout-png draws runs/place.png with this script
+# make layout-png draws runs/layout.png with this script
 import argparse
 import re
 import struct
@@ -13,6 +13,7 @@ COLOURS = {
     "sram": (90, 90, 110),
     "flop": (40, 110, 200),
     "clock_gate": (230, 120, 20),
+    "hold": (170, 80, 190),
     "cell": (150, 200, 150),
     "pin": (200, 30, 30),
 }
@@ -104,8 +105,10 @@ def main():
             colour = COLOURS["sram"]
         elif master.startswith(("SDF", "DFF")):
             colour = COLOURS["flop"]
-        elif master.startswith("ICG"):
+        elif master.startswith("ICG") or name.startswith(("clkbuf", "sram_clock")):
             colour = COLOURS["clock_gate"]
+        elif name.startswith("hold"):
+            colour = COLOURS["hold"]
         else:
             colour = COLOURS["cell"]
         fill(x, y, w, h, colour)
