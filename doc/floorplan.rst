@@ -84,7 +84,10 @@ whose M9 straps are the block's supply pins. The upright SRAMs carry their
 M4 supply stripes horizontally, so a macro grid crosses them with vertical M5
 straps at a 2.16 um pitch and joins those to the M8 mesh. This replaces the
 M6 straps of the plan, which were drawn for turned SRAMs. Signals use M1 to
-M7 only. The static IR drop at 3 mW for each SRAM has not been analysed yet.
+M7 only. With each SRAM at 3 mW and the grid fed from its M9 pins, the
+static drop of the first full run is 0.82% (5.74 mV), against 3% per rail.
+Its M8 straps of 0.8 um leave M6 pads at the M5 to M8 via stacks that are
+taller than the 0.64 um that M6 allows, so the straps are to be narrowed.
 
 Clocking
 --------

@@ -1,12 +1,13 @@
 Runs
 ====
 
-Each row is a flow run that decided something. Setup and hold are the worst
-slack at the SS corner in func after detailed placement, from OpenSTA with
-placement parasitics (flow/scripts/placed_timing.tcl, or the same commands
-run by hand where the script did not exist yet). No run has reached the
-clock tree, so hold is before repair, and overflow and DRC counts do not
-exist yet except where the SRAM nets were routed alone.
+Each row is a flow run that decided something. Up to placement, setup and
+hold are the worst slack at the SS corner in func after detailed placement,
+from OpenSTA with placement parasitics (flow/scripts/placed_timing.tcl).
+After the clock tree they come from make cts-timing, setup at SS and hold
+at FF. For the routed run they are signoff's, from extracted parasitics in
+both modes, setup at SS and hold at FF. Cells are placed standard cells
+without taps, fill or decap.
 
 .. list-table::
    :header-rows: 1
@@ -71,3 +72,51 @@ exist yet except where the SRAM nets were routed alone.
      - 40,097
      - 5,969
      - placement.rst
+   * - clock tree, SRAMs on the nearest leaf
+     - working tree before b3f38a1
+     - 14
+     - clock tree (stopped in hold repair)
+     - -182.9 (scan enable, flow SDC)
+     - not read
+     - -97.2 before repair
+     - not run
+     - not run
+     - not read
+     - not read
+     - clock_tree.rst
+   * - clock tree, matched SRAM buffers
+     - b3f38a1
+     - 14
+     - clock tree
+     - +19.0
+     - 0
+     - +11.2
+     - not run
+     - not run
+     - about 47,300 with 5,400 hold buffers
+     - not read
+     - clock_tree.rst
+   * - scan chains grouped by clock gate
+     - e519d97, 4 threads, trial folder
+     - 14
+     - clock tree
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 3,933 hold buffers
+     - not read
+     - clock_tree.rst
+   * - first full run, clean checkout
+     - e519d97 (make signoff)
+     - 14
+     - GDS and signoff run
+     - +25.8
+     - 0
+     - +6.3
+     - 0
+     - 0 router, 263 deck (M6.W.2)
+     - 46,662
+     - 6,439
+     - routing.rst, signoff.rst

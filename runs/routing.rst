@@ -32,19 +32,37 @@ Detailed route
    :header-rows: 1
 
    * - Iteration
-     - Violations
+     - Violations after it
      - Minutes
+   * - pin access
+     -
+     - 3.4
    * - 0
      - 13,078
-     - 18
+     - 18.9
    * - 1
      - 1,618
-     - 28
+     - 27.5
    * - 2
      - 1,028
-     - 16
+     - 15.9
+   * - 3
+     - 40
+     - 6.8
+   * - 4 and 5 (guides tiles)
+     - 3
+     - 0.7
+   * - 6 (stubborn tiles)
+     - 0
+     - 1.9
 
-Most violations after the first pass were M2 end-of-line keep-outs (4,170
-of 13,306 in an earlier run of the same design) and M2 and M3 spacing
-among the hold buffers and flops. An earlier run from the working tree was
-stopped in its second pass so that this run had the cores to itself.
+Detailed routing took 71.8 minutes in all, with a peak of 18.6 GB. The
+first pass left mostly M2 end-of-line keep-outs and M2 and M3 spacing and
+shorts among the dense rows of flops and hold buffers. Its second pass ran
+while another flow and the test command shared the cores, which explains
+part of its 27.5 minutes. An earlier run of the same design from the working
+tree was stopped in its second pass so that this one had the cores.
+
+Fill, the final report and the GDS followed. The flow's final report gives
++30.0 ps setup and +5.4 ps hold (both corners, its own extraction), and
+signoff's timing gives +25.8 ps at SS and +6.3 ps at FF (signoff.rst).
