@@ -86,8 +86,9 @@ report, a review finding or a failing test.
 - With LOOP_FREQ at its negative limit and a long capture, the decision
   count could pass the 32,768 words of D0 and D1 and the 24,000-cycle
   budget. The specification does not yet say what the block does then.
-- No hand-off views (LEF, Liberty, SPEF, SDC) are built by make yet, beyond
-  the flow's own GDS, DEF, netlist and SPEF.
+- `make handoff` writes the hand-off views (GDS, abstract LEF, Liberty at SS
+  and FF, netlist, SPEF, SDC). It was run by hand on the first full run's
+  database only; the views are not yet compared by `signoff run` ([[rebuilt]]).
 
 ## Documents
 
@@ -118,6 +119,7 @@ checkout; `make` rebuilds every result from committed files.
 | --- | --- |
 | `make test` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the reset and loop-latency checks with their negative tests, the flow through placement, and on the placed database the floorplan and scan check, the Vt mix, fanout and scan shift checks (with negatives for the first three) and `signoff run --early` |
 | `make signoff` | the flow from this checkout to GDS, the full `signoff run`, and every own check with its negative test on the final database |
+| `make handoff` | GDS, abstract LEF, Liberty at SS and FF (one corner a session, ideal input drive), netlist, SPEF and SDC of the final database, in build/handoff |
 | `make bench` | the twelve testbench runs in Verilator, outside sign-off |
 | `make cases`, `make tables` | regenerate tests/cases and rtl/smr_tables_pkg.sv from the model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages (ORFS with the project's hooks); a stage whose inputs have the recorded content is kept whatever the files' dates (flow/stage_stamps.py) |
