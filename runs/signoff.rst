@@ -13,9 +13,15 @@ all three.
 Verdict
 -------
 
-23 checks passed, and rtl, structure, drc, clocks and electrical failed::
+In the first sign-off run 23 checks passed, and rtl, structure, drc, clocks
+and electrical failed::
 
    SIGNOFF FAIL smr (not signed off): 23 passed; failed: rtl, structure, drc, clocks, electrical
+
+With the [[allow]] entries and the pending list of commit 6d68eed, make
+signoff on the same database ended::
+
+   SIGNOFF OPEN smr (not signed off): 24 passed; open: rtl, drc, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Setup and hold pass in both modes at every corner: +25.8 ps setup at SS in
 func and +6.3 ps hold at FF. The bench passes on the synthesized and the
@@ -75,6 +81,17 @@ rtl
 Own checks
 ----------
 
-On the final database of this run: floorplan and scan check, scan shift
-(8 chains, 5,696 flops), four-state reset, loop latency (11 cycles), Vt mix
-and fanout all pass. Their results are in the README.
+make signoff at 6d68eed then ran the own checks on the final database of
+this run, and each negative test after them, and ended with exit status 0:
+
+============================  ======  ============================================================
+Check                         Result  Figure
+============================  ======  ============================================================
+check-floorplan-final         pass    outline, pins, SRAM orientation and keep-outs, layers, chains
+scan-shift                    pass    8 chains of 7 x 795 and 131 flops, 5,696 on chains, exact
+reset-sim                     pass    no unknown control output after either reset
+loop-latency                  pass    11 cycles
+vt-mix                        pass    SLVT 11.5% of 46,662 cells
+fanout                        pass    worst detection-pipeline net 24 loads
+test-* (one for each check)   pass    each check failed on its bad input
+============================  ======  ============================================================

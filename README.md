@@ -12,8 +12,9 @@ SS corner.
 ![Routed smr: upright SRAMs in facing pairs (grey), flops (blue), clock gates and clock buffers (orange), hold buffers (purple), other cells (green), pins (red)](runs/layout.png)
 
 The design is not signed off. It is routed to GDS, and the full sign-off
-run passes 23 checks and misses five, each listed in signoff/pending with
-its figure and cause. The RTL is frozen.
+run ends SIGNOFF OPEN: 24 checks pass, and rtl, drc, clocks and electrical
+stay open, each listed in signoff/pending with its figure and cause. The RTL
+is frozen.
 
 ## Targets and results
 
@@ -49,7 +50,7 @@ their typical-only view and is an estimate.
 | Clock slew | 60 ps at TT | 226.8 ps on 112 of 5,696 pins (open) | signoff clocks |
 | Slew and port buffers | Liberty limits, a buffer at every port | 17 pins over 320 ps; 7 scan_out ports unbuffered (open) | signoff electrical |
 | RTL against the final netlist | proved or matched | 400 of 5,024 registers differ (open) | signoff rtl |
-| Sign-off | SIGNOFF PASS | not reached: rtl, drc, clocks and electrical open | signoff run |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 passed, rtl, drc, clocks and electrical open | make signoff at 6d68eed on the same database |
 
 Own checks on the final database of that run: `make own-checks` runs
 check-floorplan-final, scan-shift, reset-sim, loop-latency, vt-mix and
