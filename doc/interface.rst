@@ -175,7 +175,7 @@ Offset        Name             Access  Fields                                   
 0x02C         MARK_POS         RO      14:0 position P of the last peak                   0
 0x030         MARK_PHASE       RO      4:0 phase f, signed                                0
 0x034         MARK_PEAK        RO      12:0 peak value, signed                            0
-0x038         DECISIONS        RO      15:0 decision count K of the last fragment         0
+0x038         DECISIONS        RO      15:0 decision count K, 16 LIMIT                    0
 0x040         GAIN_INIT        RW      11:0 initial gain, 256 is 1.0                      256
 0x044         LOOP_CFG         RW      2:0 KP, 6:4 KI, 11:8 KG                            see below
 0x048         BM_CFG           RW      3:0 BMS, 15:8 ERASE_TH                             BMS 6, ERASE_TH 127
@@ -192,7 +192,9 @@ sets ENABLE from bit 0, also when it carries START or DISCARD.
 
 STATE is 0 idle, 1 capture, 2 held, 3 search, 4 detect and 5 drain.
 DECISIONS is loaded when the last decision word is written, and set to zero
-when a fragment ends without a mark.
+when a fragment ends without a mark. LIMIT is set when the detection stopped
+at 20,992 decisions before reaching sample 0 (specification, Phase
+accumulator), and is loaded and cleared with the count.
 LAST_DONE and LAST_NOMARK give the outcome of the last fragment, and both are
 cleared by START.
 

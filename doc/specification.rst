@@ -128,6 +128,21 @@ and decision r of the fragment is step r + 4. The number of decisions K is
 the first k with I(k) < 0, less four, and at least zero. K is 0 when the
 mark starts at sample 0.
 
+K is limited to 20,992 decisions (328 words of D0 and D1). When I(20,996)
+is still zero or more, the count stops there. K is then 20,992, step 20,996
+and the steps after it are not decisions, and bit 16 (LIMIT) of DECISIONS is
+set. LIMIT is loaded and cleared together with the count. The samples below
+the last decision step are not detected. Even with a full capture, the limit
+is reached only when I moves down by less than about 0.97 of a sample a step
+on average. With LOOP_FREQ at -2^23, adj stays near -32,767 and I moves down
+by about half a sample a step. Without the limit, the model gives
+40,035 decisions for a full capture with the mark at 20,444. That is more
+than the 32,768 that D0 and D1 hold, and more than the cycle budget allows
+(see Throughput). A range of LOOP_FREQ cannot prevent it, because the
+timing error can take the integrator and adj to the same limits from any
+preset. The limit lies above the 20,546 decisions of the workload case, a
+full capture at a +0.5 % offset.
+
 Interpolator
 ~~~~~~~~~~~~
 
@@ -206,31 +221,49 @@ Step 0 enters the interpolator ten cycles after det_start, while det_run is
 high, and step k enters k cycles later. In those ten cycles the reverse
 reader reads the two words that hold x[I(0) + 4] and the samples below it,
 and fills its window. The reader shifts its window by I(k) - I(k + 1) in the
-cycle of the phase update that produces tau(k + 1). The pipeline below gives
-the delays in the recurrences above exactly, and eq_z holds z(k) in cycle
-k + 8 with eq_valid high and eq_tail for step k. The phase
-update of cycle k + 10 produces tau(k + 11) from adj(k), and the gain update
-of cycle k + 9 produces the gain that step k + 7 uses in cycle k + 10.
+cycle of the phase update that produces tau(k + 1).
 
-===============================================  ======  ==============
-Stage                                            Cycles  Cycle of step k
-===============================================  ======  ==============
-interpolator: window and phase select            1       k
-interpolator: products                           1       k + 1
-interpolator: sum, round, saturate               1       k + 2
-gain: multiply                                   1       k + 3
-gain: round and saturate                         1       k + 4
-equalizer: products                              1       k + 5
-equalizer: compression into two partial sums     1       k + 6
-equalizer: final add, round, saturate            1       k + 7
-slicer, gain error, timing error                 1       k + 8
-loop filter, gain update                         1       k + 9
-phase accumulator update                         1       k + 10
-===============================================  ======  ==============
+Every stage takes one cycle and none stalls, so the latencies below are
+fixed and give the delays in the recurrences above exactly. The cycles are
+counted from the cycle in which step k is at the interpolator input. A stage
+works on step k in the cycle given, and its register holds the result in the
+next cycle. tau holds tau(k) in cycle k, and the gain register holds the
+g(k) that step k multiplies in cycle k + 3, so the phase update of cycle
+k + 10 produces tau(k + 11) from adj(k), and the gain update of cycle k + 9
+produces g(k + 7) from eg(k). The branch metrics branch off at eq_z, which
+holds z(k) in cycle k + 8 with eq_valid high and eq_tail for step k.
+
+==========================================  ===============  ==================================  =========================
+Stage                                       Cycle of step k  Result register                     Result
+==========================================  ===============  ==================================  =========================
+interpolator: window and phase select       k                tap_row, tap_negative               booth rows of s(k)
+interpolator: products                      k + 1            pair_sum                            s(k) in four sums
+interpolator: sum, round, saturate          k + 2            y                                   y(k)
+gain: multiply                              k + 3            product_high, product_low           u(k) before saturation
+gain: round and saturate                    k + 4            u                                   u(k)
+equalizer: products                         k + 5            pair_sum, pair_carry                e(k) in carry-save pairs
+equalizer: compression into two sums        k + 6            partial_sum, partial_carry          e(k) + 127
+equalizer: final add, round, saturate       k + 7            eq_z                                z(k)
+slicer, gain error, timing error            k + 8            te, gain_step                       te(k), (16 eg(k)) >> KG
+loop filter, gain update                    k + 9            adj, integrator, gain               adj(k), i(k + 1), g(k + 7)
+phase accumulator update                    k + 10           tau                                 tau(k + 11)
+predictor products, erasure flag            k + 8            p1_product, p2_product              P1 z(k-1), P2 z(k-2)
+whitening                                   k + 9            whitened (four copies)              w(k)
+distances to the targets                    k + 10           difference, difference_over         w(k) - BM_TARGET[b]
+squares                                     k + 11           square                              the distances squared
+scale and saturate                          k + 12           bm_metric, bm_flag                  bm(k, b), flag of step k
+add-compare-select                          k + 13           path_metric, decision_low and high  pm'(s) and dec(s)
+==========================================  ===============  ==================================  =========================
 
 The loop closes in 11 cycles from the interpolator input to the phase
-update, against the bound of 14. The equalizer keeps three cycles for every
-EQ_TAPS from 8 to 14.
+update, against the bound of 14. The branch metrics of step k are ready in
+cycle k + 13 and its decisions in cycle k + 14. The latencies do not depend
+on EQ_TAPS, because the equalizer's carry-save tree grows in depth, not in
+stages, with the number of taps. The stage trace check (checks/stage_trace,
+make stage-trace) builds the RTL for each EQ_TAPS from 8 to 14 and compares
+every register in the table with the reference model in every cycle of
+three fragments. Each register matched at the cycle in the table, and at no
+other within three cycles, for all seven lengths.
 
 Branch metrics
 ~~~~~~~~~~~~~~
@@ -300,7 +333,9 @@ The detection path keeps running after the last decision step with x = 0
 below sample 0, for 31 more steps, so that every decision leaves the
 survivors. Outputs of steps 0 to 3, and of steps after the last decision
 step, are not written. When K is 0 there is no decision step, and the 31
-flush steps follow step 3.
+flush steps follow step 3. When the decision limit stops the count, the 31
+flush steps run over the captured samples below the last decision step, with
+the loops running on as before.
 
 Writeback and drain
 -------------------
@@ -314,7 +349,8 @@ Decisions arrive latest first. Decision r of the fragment (r = 0 for step 4)
 goes to word 511 - r / 64 at lane 63 - (r mod 64), where lane l is beat l /
 16, bit l mod 16. The writeback writes a word every 64 decisions. After
 decision K - 1 it writes the last, partial word, with the lanes below the
-last decision filled with decision 0 and flag 1.
+last decision filled with decision 0 and flag 1. The decision limit keeps
+the writes in words 184 to 511.
 
 The drain starts at the lowest written word and reads upward. The first
 beat sent is the one that holds decision K - 1, so the stream has
@@ -401,19 +437,21 @@ and is registered by the requester then.
 Throughput
 ----------
 
-The worst fragment is a full capture (N = 20,480) with a 1,024-position
-window and the link always ready.
+The worst fragment has a 1,024-position window, K at the decision limit and
+the link always ready.
 
 ==========================================  ===================
 Phase                                       Cycles
 ==========================================  ===================
 search (window, neighbours, division)       1,072
-detection (K + 35 steps, padding)           up to 20,587 + 70
-drain (one beat a cycle)                    up to 1,287 + 5
+detection (K + 35 steps, padding)           up to 21,027 + 70
+drain (one beat a cycle)                    up to 1,312 + 5
 ==========================================  ===================
 
-The total is about 23,000 against the limit of 24,000 cycles from the start
-command. The workload run of the testbench measures it.
+The total is about 23,500 against the limit of 24,000 cycles from the start
+command. The testbench measures the last beat 22,968 cycles after START in
+the workload run (a full capture, K = 20,546) and 23,427 cycles after START
+for decision_limit in the satbm run (K = 20,992).
 
 Interpolator table
 ------------------

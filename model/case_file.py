@@ -33,7 +33,7 @@ def case_words(writes, samples, hint_group, result):
         result["position"] if result["found"] else 0,
         (result["phase"] & 31) if result["found"] else 0,
         (result["peak"] & 0x1FFF) if result["found"] else 0,
-        result["count"],
+        result["count"] | (int(result["limited"]) << 16),
         result["capture_count"],
         result["hint_register"],
         NO_HINT if hint_group is None else hint_group,

@@ -42,6 +42,8 @@ CASES = [
      "loop_freq": 0x7FFFFF, "kg": 0, "coefficient": -512, "search_thresh": 0},
     {"name": "clamp_lower", "count": 480, "mark": 440, "offset": 0.0, "phase": 0, "seed": 505, "amplitude": 0.05,
      "noise": 0.5, "loop_freq": 0x800000, "gain_init": 4095, "search_thresh": 0},
+    {"name": "decision_limit", "count": 12288, "mark": 12250, "offset": 0.0, "phase": 0, "seed": 509,
+     "loop_freq": 0x800000},
     {"name": "nomark", "count": 2048, "mark": 2000, "offset": 0.0, "phase": 8, "seed": 502, "threshold": "above"},
     {"name": "short_a", "count": 512, "mark": 470, "offset": -0.002, "phase": 20, "seed": 601, "threshold": "equal"},
     {"name": "short_b", "count": 512, "mark": 470, "offset": 0.003, "phase": 9, "seed": 603, "amplitude": 1.04,

@@ -16,6 +16,7 @@ FLUSH_STEPS = 31
 LOOP_DELAY = 10
 GAIN_DELAY = 6
 DECISION_WORDS = 512
+DECISION_LIMIT = 20992
 
 INTERP_COEF = interp_table()
 BM_TARGET_RESET = bm_target_reset()
@@ -245,8 +246,9 @@ def branch_metric(difference, shift):
 
 
 TRACE_FIELDS = [
-    "tau", "I", "phi", "y", "u", "g", "z", "q", "v", "eg", "te", "adj", "integrator", "w",
-    "bm", "pm", "dec", "out_step", "out_decision", "out_flag",
+    "tau", "I", "phi", "window", "s", "y", "g", "u_full", "u", "e", "z", "q", "v", "eg", "gain_step", "te", "adj",
+    "integrator", "integrator_next", "p1_product", "p2_product", "w", "flag", "d", "bm", "pm", "dec",
+    "out_step", "out_decision", "out_flag",
 ]
 
 
@@ -276,12 +278,18 @@ def detect(capture, fields, position, phase, eq_taps, trace=False):
     decisions = []
     records = {name: [] for name in TRACE_FIELDS} if trace else None
     end_step = None
+    limited = False
     step = 0
     while end_step is None or step < end_step + FLUSH_STEPS:
         integer = tau >> 16
         phi = (tau >> 11) & 31
         if end_step is None and integer < 0:
             end_step = max(step, PRE_ROLL_STEPS)
+
+        # the decision limit stops the count, and the flush then runs over real samples
+        if end_step is None and step == PRE_ROLL_STEPS + DECISION_LIMIT:
+            end_step = step
+            limited = True
 
         # interpolator
         row = table[phi]
@@ -296,7 +304,8 @@ def detect(capture, fields, position, phase, eq_taps, trace=False):
         y = sat8((total + 64) >> 7)
 
         # gain
-        u = sat8((y * (gain >> 8) + 128) >> 8)
+        u_full = (y * (gain >> 8) + 128) >> 8
+        u = sat8(u_full)
 
         # equalizer
         u_history.pop()
@@ -323,7 +332,8 @@ def detect(capture, fields, position, phase, eq_taps, trace=False):
 
         # branch metrics
         w = z - ((p1 * z_previous + p2 * z_before + 16) >> 5)
-        metrics = [branch_metric(w - target, bms) for target in targets]
+        distances = [w - target for target in targets]
+        metrics = [branch_metric(difference, bms) for difference in distances]
         flags.append(erasure_flag(z, erase_threshold))
 
         # add compare select and survivors
@@ -335,9 +345,11 @@ def detect(capture, fields, position, phase, eq_taps, trace=False):
 
         if trace:
             values = {
-                "tau": tau, "I": integer, "phi": phi, "y": y, "u": u, "g": gain, "z": z, "q": q,
-                "v": v, "eg": eg, "te": te, "adj": adj, "integrator": integrator, "w": w,
-                "bm": metrics, "pm": path_metrics, "dec": decision_bits,
+                "tau": tau, "I": integer, "phi": phi, "window": window, "s": total, "y": y, "g": gain,
+                "u_full": u_full, "u": u, "e": accumulator, "z": z, "q": q, "v": v, "eg": eg,
+                "gain_step": (eg * 16) >> kg, "te": te, "adj": adj, "integrator": integrator,
+                "integrator_next": integrator_next, "p1_product": p1 * z_previous, "p2_product": p2 * z_before,
+                "w": w, "flag": flags[-1], "d": distances, "bm": metrics, "pm": path_metrics, "dec": decision_bits,
                 "out_step": out_step if out_step >= 0 else None,
                 "out_decision": decisions[out_step] if out_step >= 0 else None,
                 "out_flag": flags[out_step] if out_step >= 0 else None,
@@ -358,7 +370,8 @@ def detect(capture, fields, position, phase, eq_taps, trace=False):
         q_previous = q
         step += 1
 
-    return decisions[PRE_ROLL_STEPS:end_step], flags[PRE_ROLL_STEPS:end_step], end_step - PRE_ROLL_STEPS, records
+    count = end_step - PRE_ROLL_STEPS
+    return decisions[PRE_ROLL_STEPS:end_step], flags[PRE_ROLL_STEPS:end_step], count, limited, records
 
 
 def link_beats(decisions, flags):
@@ -395,13 +408,15 @@ def run_fragment(samples, registers=None, hint=None, eq_taps=EQ_TAPS, trace=Fals
         "decisions": [],
         "flags": [],
         "count": 0,
+        "limited": False,
         "capture_count": capture.count,
         "hint_register": (0x80000000 | hint) if hint is not None else 0,
         "search": found,
         "trace": None,
     }
     if found["found"]:
-        decisions, flags, count, records = detect(capture, fields, found["position"], found["phase"], eq_taps, trace)
-        result.update(decisions=decisions, flags=flags, count=count, trace=records)
+        decisions, flags, count, limited, records = detect(capture, fields, found["position"], found["phase"], eq_taps,
+                                                           trace)
+        result.update(decisions=decisions, flags=flags, count=count, limited=limited, trace=records)
     result["beats"] = link_beats(result["decisions"], result["flags"])
     return result

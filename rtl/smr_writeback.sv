@@ -33,11 +33,15 @@ module smr_writeback (
 
   localparam logic [9:0] ADDRESS_DECISIONS = 10'h00E;
 
+  // 328 words, so that a fragment at the limit still ends within the cycle budget
+  localparam logic [15:0] DECISION_LIMIT = 16'd20992;
+
   // fragment state
   logic        control_clk;
   logic        active;
   logic        padding;
   logic        tail_seen;
+  logic        limited;
   logic [2:0]  pre_roll;
   logic [15:0] decision_steps;
   logic [15:0] decisions_taken;
@@ -74,6 +78,7 @@ module smr_writeback (
       active          <= 1'b1;
       padding         <= 1'b0;
       tail_seen       <= 1'b0;
+      limited         <= 1'b0;
       pre_roll        <= '0;
       decision_steps  <= '0;
       decisions_taken <= '0;
@@ -86,6 +91,9 @@ module smr_writeback (
           tail_seen <= 1'b1;
         end else if (pre_roll != 3'd4) begin
           pre_roll <= pre_roll + 3'd1;
+        end else if (decision_steps == DECISION_LIMIT) begin
+          tail_seen <= 1'b1;
+          limited   <= 1'b1;
         end else begin
           decision_steps <= decision_steps + 16'd1;
         end
@@ -168,6 +176,7 @@ module smr_writeback (
   // decision count
   logic no_mark;
   logic count_clk;
+  logic count_limited;
 
   assign no_mark = search_done && !found;
 
@@ -180,9 +189,11 @@ module smr_writeback (
 
   always_ff @(posedge count_clk) begin
     if (rst || no_mark) begin
-      dec_count <= '0;
+      dec_count     <= '0;
+      count_limited <= 1'b0;
     end else begin
-      dec_count <= decision_steps;
+      dec_count     <= decision_steps;
+      count_limited <= limited;
     end
   end
 
@@ -200,7 +211,7 @@ module smr_writeback (
     if (rst) begin
       rb_rdata <= '0;
     end else if (rb_addr == ADDRESS_DECISIONS) begin
-      rb_rdata <= {16'b0, dec_count};
+      rb_rdata <= {15'b0, count_limited, dec_count};
     end else begin
       rb_rdata <= '0;
     end

@@ -14,6 +14,7 @@ import channel
 import gen_cases
 import gen_tables
 import smr_model
+import trace as stage_trace
 from case_file import case_words, read_case, registers_from_writes
 from smr_model import MARK_LENGTH, acs, link_beats, run_fragment, search_window
 
@@ -323,7 +324,8 @@ def detect_only(samples, position, phase, registers=None):
 def test_pre_roll_and_decision_count():
     samples = channel.record(512, 470, 0.0, 0, 17)["samples"]
     for position, phase, count in [(0, 0, 0), (0, -16, 0), (1, 0, 1), (3, 15, 3), (6, 0, 6)]:
-        decisions, flags, decision_count, trace = detect_only(samples, position, phase)
+        decisions, flags, decision_count, limited, trace = detect_only(samples, position, phase)
+        assert not limited
         assert trace["tau"][0] == ((position + 3) << 16) + (phase << 11)
         first_negative = next(k for k, integer in enumerate(trace["I"]) if integer < 0)
         assert decision_count == count == max(0, first_negative - 4)
@@ -359,7 +361,7 @@ def test_loop_freq_preset_values():
 def test_loop_freq_sets_integrator():
     samples = channel.record(512, 470, 0.005, 0, 17)["samples"]
     for value, adj in [(0, 0), (0x7FFFFF, 32767), (0x800000, -32767), (smr_model.loop_freq(0.005), -327)]:
-        _, _, _, trace = detect_only(samples, 470, 0, {"LOOP_FREQ": value})
+        _, _, _, _, trace = detect_only(samples, 470, 0, {"LOOP_FREQ": value})
         assert trace["integrator"][0] == smr_model.signed(value, 24)
         assert trace["te"][0] == 0
         assert trace["adj"][0] == adj
@@ -367,7 +369,7 @@ def test_loop_freq_sets_integrator():
 
 def test_cases_write_loop_freq():
     without_preset = {"off_fast_p31", "short_b"}
-    at_limit = {"clamp_upper": (0x7FFFFF, 0), "clamp_lower": (0x800000, 2)}
+    at_limit = {"clamp_upper": (0x7FFFFF, 0), "clamp_lower": (0x800000, 2), "decision_limit": (0x800000, 2)}
     for case in gen_cases.CASES:
         writes = dict(read_case(os.path.join(CASES_DIR, case["name"] + ".hex"))["writes"])
         expected = 0 if case["name"] in without_preset else smr_model.loop_freq(case.get("offset", 0.0))
@@ -409,6 +411,31 @@ def limits_reached(name):
     return reached
 
 
+def test_decision_limit_stops_the_count(monkeypatch):
+    case = read_case(os.path.join(CASES_DIR, "decision_limit.hex"))
+    registers, taps = registers_from_writes(case["writes"])
+    limited = run_fragment(case["samples"], registers, None, taps, trace=True)
+    assert limited["limited"]
+    assert limited["count"] == smr_model.DECISION_LIMIT == 20992
+    assert case["expected"][4] == 0x10000 | 20992
+    assert len(limited["beats"]) == 20992 // 16
+    assert len(limited["trace"]["tau"]) == 20992 + 4 + 31
+    assert limited["trace"]["I"][20992 + 4 + 30] >= 0
+
+    # the decisions before the limit are those of a run without it
+    monkeypatch.setattr(smr_model, "DECISION_LIMIT", 1 << 16)
+    free = run_fragment(case["samples"], registers, None, taps)
+    assert not free["limited"]
+    assert free["count"] > 20992
+    assert free["decisions"][:20992] == limited["decisions"]
+    assert free["flags"][:20992] == limited["flags"]
+
+
+def test_decision_limit_fills_whole_words():
+    assert smr_model.DECISION_LIMIT % 64 == 0
+    assert smr_model.DECISION_LIMIT <= 64 * smr_model.DECISION_WORDS
+
+
 def test_clamp_cases_reach_every_limit():
     assert limits_reached("clamp_upper") == {"gain low", "adj high", "integrator high"}
     assert limits_reached("clamp_lower") == {"gain high", "adj low", "integrator low"}
@@ -447,3 +474,36 @@ def test_cases_match_generator(tmp_path):
     for name in names:
         assert os.path.exists(os.path.join(committed, name)), name
         assert filecmp.cmp(os.path.join(committed, name), os.path.join(tmp_path, name), shallow=False), name
+
+
+def test_stage_points_close_the_loop_in_11_cycles():
+    offsets = {name: offset for name, offset, _, _ in stage_trace.STAGE_POINTS}
+    # adj(k) is loaded in cycle k + 10, and tau(k + 11) is at the interpolator in cycle k + 11
+    assert offsets["adj"] + 1 == 11 + offsets["tau"] == 11
+    # eg(k) gives g(k + 7), which step k + 7 multiplies in cycle k + 10
+    assert offsets["gain_step"] + 1 == 7 + offsets["gain"]
+    assert offsets["z"] == 8 and offsets["bm"] == 13 and offsets["dec"] == 14
+
+
+def test_stage_trace_cycles_hold_their_steps():
+    case = read_case(os.path.join(CASES_DIR, "short_b.hex"))
+    registers, taps = registers_from_writes(case["writes"])
+    trace = run_fragment(case["samples"], registers, None, taps, trace=True)["trace"]
+    words = stage_trace.stage_words(trace, taps)
+    header, body = words[:stage_trace.HEADER_WORDS], words[stage_trace.HEADER_WORDS:]
+    width = stage_trace.WORDS_PER_CYCLE
+    assert header[:5] == [len(body) // width, width, 10, len(trace["tau"]), 14]
+    first = {}
+    position = 1
+    for name, _, count, _ in stage_trace.STAGE_POINTS:
+        first[name] = position
+        position += count
+    for line in (0, 7, 200, len(body) // width - 1):
+        cycle = body[line * width:(line + 1) * width]
+        for index, (name, offset, _, _) in enumerate(stage_trace.STAGE_POINTS):
+            step = line - offset
+            assert bool(cycle[0] >> index & 1) == (0 <= step < len(trace["tau"]))
+        if 0 <= line - 8 < len(trace["tau"]):
+            assert cycle[first["z"]] == trace["z"][line - 8] & 0xFFFFFFFFFFFFFFFF
+        if 0 <= line < len(trace["tau"]):
+            assert cycle[first["tau"]] == trace["tau"][line] & 0xFFFFFFFFFFFFFFFF
