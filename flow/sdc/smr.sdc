@@ -88,11 +88,11 @@ set_output_delay {*}$apb_reference -max $scan_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_reference -min 0 [get_ports {scan_out[7]}]
 
 # scan_en wherever it is not held
+# scan_en is one tester pin, so both clocks take one window, counted from core_clk. The core
+# registers see their clock last, and the APB registers are then checked against the later launch.
 if {$sdc_mode ne "func"} {
     set_input_delay {*}$core_reference -max $scan_budget [get_ports scan_en]
     set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
-    set_input_delay {*}$apb_reference -max $scan_budget -add_delay [get_ports scan_en]
-    set_input_delay {*}$apb_reference -min 0 -add_delay [get_ports scan_en]
 }
 if {$sdc_mode eq "flow"} {
     # The flow times at the functional period with scan_en free, so that shift paths get hold repair.
@@ -114,11 +114,14 @@ set_max_delay $apb_period -ignore_clock_latency -from [get_ports apb_rst_n]
 set_false_path -hold -from [get_ports apb_rst_n]
 
 # crossings
+# sources of the listed crossings alone, so that any other path between the clocks is timed
+set core_crossing [get_cells {u_regs.access_acknowledge* u_regs.core_in_reset* u_control.irq_level* u_regs.access_rdata*}]
+set apb_crossing [get_cells {u_apb_bridge.access_request* u_apb_bridge.access_address* u_apb_bridge.access_write* u_apb_bridge.access_wdata*}]
 # core to apb acknowledge, read data and interrupt: one core period keeps the data ahead of the synchronized acknowledge
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay $core_period -ignore_clock_latency -from $core_crossing -to [get_clocks apb_clk]
 # asynchronous clocks, no hold relation
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_false_path -hold -from $core_crossing -to [get_clocks apb_clk]
 # apb to core request and held address and data: one core period keeps the data ahead of the synchronized request
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from $apb_crossing -to [get_clocks core_clk]
 # asynchronous clocks, no hold relation
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_false_path -hold -from $apb_crossing -to [get_clocks core_clk]
