@@ -1,71 +1,284 @@
 smr integration notes
 =====================
 
-The smr block is delivered as one flat ASAP7 hard macro with its own clock
-trees, power grid and scan chains. This note lists what the chip integration
-must provide and what it can rely on. The ports and registers are specified
-in the interface document (doc/interface.rst).
+The smr block is delivered as one flat ASAP7 hard macro of 343.172 x
+88.793 um, with its own clock trees, power grid and scan chains. It sits in
+a strip between the read-channel front end (north) and the LDPC decoder
+(south). The ports and registers are specified in the interface document
+(doc/interface.rst), and the floorplan in doc/floorplan.rst.
 
-Clocks and resets
------------------
-
-===========  =========  ====================================================
-Pin          Frequency  Requirement
-===========  =========  ====================================================
-core_clk     1.0 GHz    the 4.0 GS/s sample clock divided by four
-apb_clk      200 MHz    asynchronous to core_clk
-core_rst_n   async      low for at least one core_clk cycle
-apb_rst_n    async      low for at least one apb_clk cycle
-===========  =========  ====================================================
-
-Each reset is synchronized inside the block, so either may be asserted and
-released at any time. A reset of one domain alone leaves the other working.
-In test mode (test_mode high) both synchronizers are bypassed and the reset
-pins act directly, which lets scan control them.
-
-Timing budgets
---------------
-
-The block is timed with the following budgets at its pins, counted from the
-mean clock arrival at its port registers. Inputs are driven by a
-BUFx2_ASAP7_75t_L (clocks by a BUFx4_ASAP7_75t_L), and every output drives
-5 fF.
-
-============  ==============  ==============  ==========
-Group         Input delay     Output delay    Clock
-============  ==============  ==============  ==========
-fe_*          0 to 400 ps                     core_clk
-ldpc_*        0 to 450 ps     0 to 450 ps     core_clk
-apb_*         0 to 2.5 ns     0 to 2.5 ns     apb_clk
-============  ==============  ==============  ==========
-
-The front end and the LDPC decoder must register the block's outputs and
-drive its inputs from flops on the same core_clk tree, with a skew to the
-block's port registers inside those budgets. apb_irq is a level on apb_clk.
-
-Placement and pins
-------------------
-
-The block is a strip with the front-end pins (fe_*) on the north edge and
-the decoder pins (ldpc_*) on the south edge, both in a 30 um span at the
-centre. Clocks, resets, APB and scan pins are on the west edge, with
-core_clk at mid height. Signals use M1 to M7, and M8 and M9 carry the
-supplies, with the M9 straps as the block's VDD and VSS pins. The chip's
-routing may cross the block on M8 and M9 only where it leaves the block's
-straps alone.
-
-Test
-----
-
-Scan shift runs at 100 MHz on both clocks, with scan_en and test_mode high.
-Chains 0 to 6 hold core_clk flops and chain 7 holds apb_clk flops, so no
-chain mixes clocks. Every chain inverts, because the scan flops have only an
-inverted output. The SRAMs hold chip enable low while scan_en is high.
+The figures below come from the first full run (commit e519d97, sign-off
+rerun at 6d68eed) and from the hand-off views written from its database
+(runs/handoff.rst). Each table names its source, so that a later run renews
+the tables alone. That run ended SIGNOFF OPEN, so the block is not signed
+off (README.md).
 
 Views
 -----
 
-The hand-off views are GDS, LEF, Liberty at SS and FF, the netlist, SPEF and
-the SDC of both modes. They come from the routed database, which does not
-exist yet. Figures that rest on the SRAMs use their typical-only timing view
-with a 10% derate, and are estimates.
+`make handoff` writes the views into build/handoff from the final database
+and reads each one back in the tool that chip integration uses. It fails
+when a read-back or the timing comparison fails.
+
+============================  ==============================================  ==========================================
+File                          Content                                         Read back
+============================  ==============================================  ==========================================
+smr.gds                       layout; the seven SRAMs are empty cells         KLayout: one top cell, the LEF's extent,
+                                                                              every pin labelled on its LEF shape
+smr.lef                       abstract, CLASS BLOCK                           OpenROAD: the die's size, the netlist's
+                                                                              ports, signals on M1 to M7, supplies on M9
+smr_SS.lib, smr_FF.lib        timing model of the func mode, one corner each  OpenSTA: compared with the block's timing
+smr_model.sdc                 derates of the smr cell for the parent          used in that comparison
+smr.v                         final netlist                                   OpenSTA, for the block's timing
+smr.spef                      extracted parasitics, equal to sign-off's       OpenSTA, for the block's timing
+smr_func.sdc, smr_shift.sdc   the constraints of each mode                    written by OpenROAD
+============================  ==============================================  ==========================================
+
+The SDC of both modes is flow/sdc/smr.sdc, with the mode chosen by the
+environment variable SIGNOFF_MODE. It counts the port budgets from the
+register nearest the mean clock arrival, which it finds with a helper of
+the sign-off tool, so it runs only where that tool is installed.
+smr_func.sdc and smr_shift.sdc hold the same constraints as plain SDC, with
+those registers written out, for flat timing of a parent.
+
+Pins
+----
+
+Every signal pin is a 24 nm wide shape on the die edge, on M4 at the west
+edge and on M5 at the north and south edges. The place is the pin's centre
+along its edge, from the block's lower left corner (y on the west edge, x on
+the others).
+
+Source: smr.lef, the abstract of the first full run's final database.
+
+==============  =====  =====  =====  ====================
+Pins            Edge   Layer  Count  Place (um)
+==============  =====  =====  =====  ====================
+core_clk        west   M4         1  44.844
+scan_out        west   M4         8  47.628 to 56.076
+apb_prdata      west   M4        32  58.476 to 83.628
+apb_paddr       west   M4        12  58.572 to 87.948
+core_rst_n      west   M4         1  65.484
+test_mode       west   M4         1  65.964
+apb_rst_n       west   M4         1  66.540
+apb_irq         west   M4         1  66.636
+apb_penable     west   M4         1  67.788
+apb_pready      west   M4         1  67.980
+apb_pslverr     west   M4         1  68.172
+apb_psel        west   M4         1  69.132
+apb_pwrite      west   M4         1  70.188
+apb_pwdata      west   M4        32  70.572 to 87.756
+scan_en         west   M4         1  85.740
+apb_clk         west   M4         1  85.836
+scan_in         west   M4         8  86.892 to 87.564
+fe_sm1_miss     north  M5         1  156.588
+fe_sm2_found    north  M5         1  156.684
+fe_valid        north  M5         1  156.780
+fe_gate         north  M5         1  156.876
+fe_sample       north  M5        32  183.564 to 186.540
+ldpc_valid      south  M5         1  183.372
+ldpc_ready      south  M5         1  183.468
+ldpc_last       south  M5         1  183.564
+ldpc_data       south  M5        32  183.276 to 186.540
+==============  =====  =====  =====  ====================
+
+The abstract carries no antenna values. Every input drives a buffer inside
+the block.
+
+Power
+-----
+
+The block's supply pins are its vertical M9 straps, 16 for each rail. The
+static drop was computed with every one of these 32 shapes as an ideal
+source, so the parent's grid must reach each strap of both rails, for
+example with M9 stripes on the same x and width over the block.
+
+Source: smr.lef of the first full run.
+
+=====  ======  =====  =========  ====================  ===============
+Pin    Use     Layer  Width      Straps at x (um)      y (um)
+=====  ======  =====  =========  ====================  ===============
+VSS    ground  M9     1.600 um   3.252 + 21.6 k        2.151 to 86.679
+VDD    power   M9     1.600 um   5.652 + 21.6 k        2.151 to 86.679
+=====  ======  =====  =========  ====================  ===============
+
+k runs from 0 to 15, and x is the strap's left edge.
+
+Signals inside the block use M1 to M7, and the abstract obstructs those
+layers wherever the block has shapes, which leaves no room for the parent.
+On M8 the block's horizontal mesh is obstructed in eight bands, 2.0 um high
+at a 10.8 um pitch (y from 2.76 to 80.36 um), and on M9 in 16 bands 4.0 um
+wide around each pair of straps. The parent can route over the block on M8
+in the 8.8 um between bands, and on M9 in the 17.6 um between pairs.
+
+The specification allows a static drop of 3% on each rail, shared between
+the block and its parent, since their drops add. The drop is at 0.7 V with
+each SRAM taken at 3 mW.
+
+Source: signoff ir of the first full run.
+
+=====  ================  =====  ====================
+Rail   Block's drop      Limit  Left for the parent
+=====  ================  =====  ====================
+VDD    0.78% (5.47 mV)   3%     2.22% (15.5 mV)
+VSS    0.82% (5.74 mV)   3%     2.18% (15.3 mV)
+=====  ================  =====  ====================
+
+The block draws 54.6 mW on the testbench workload at 1 GHz (TT), 40.8 mW of
+it in the SRAMs (signoff power of the first full run).
+
+Clocks
+------
+
+=========  =========  ===================================================
+Pin        Frequency  Requirement
+=========  =========  ===================================================
+core_clk   1.0 GHz    the 4.0 GS/s sample clock divided by four
+apb_clk    200 MHz    asynchronous to core_clk
+=========  =========  ===================================================
+
+Both clocks have their own trees inside the block. The parent balances its
+tree to the block's mean arrival at its registers, because the port budgets
+are counted from that arrival. The sign-off figure is the mean of the
+registers' early and late arrivals with a BUFx4_ASAP7_75t_L driving the
+pin. The Liberty's clock tree path is the earliest and latest arrival at any
+clock pin, SRAMs and gated branches included, at an ideal pin and without
+derates.
+
+Source: signoff clocks of the first full run, and smr_SS.lib and
+smr_FF.lib (rising edge).
+
+=========  =======================  =================  ===========================
+Clock      Mean arrival (ps)        Port skew at SS    Liberty clock tree
+           SS / TT / FF                                path (ps), SS / FF
+=========  =======================  =================  ===========================
+core_clk   358.5 / 269.3 / 218.4    29.8 ps (of 50)    288.7 to 423.3 / 178.4 to 262.5
+apb_clk    138.3 / 102.2 / 81.6     2.2 ps (of 250)    119.3 to 129.3 / 70.3 to 79.4
+=========  =======================  =================  ===========================
+
+Port budgets
+------------
+
+The budgets are the specification's, counted from the mean clock arrival.
+Inputs are driven by a BUFx2_ASAP7_75t_L and every output drives 5 fF. The
+block is signed off with 30 ps of setup and 8 ps of hold uncertainty and a
+5% derate (10% on the SRAMs). The test pins have no budget in the
+specification and get 30% of the period at the tester.
+
+Source: flow/sdc/smr.sdc and the [[timing.port]] entries of
+signoff/smr.toml.
+
+==========================  =====  ==============  ==============  ==========
+Pins                        Mode   Input delay     Output delay    Clock
+==========================  =====  ==============  ==============  ==========
+fe_*                        both   0 to 400 ps                     core_clk
+ldpc_*                      both   0 to 450 ps     0 to 450 ps     core_clk
+apb_*                       both   0 to 2.5 ns     0 to 2.5 ns     apb_clk
+scan_in, scan_out 0 to 6    func   0 to 300 ps     0 to 300 ps     core_clk
+scan_in, scan_out 7         func   0 to 300 ps     0 to 300 ps     apb_clk
+scan_in, scan_out, scan_en  shift  0 to 3 ns       0 to 3 ns       as above
+==========================  =====  ==============  ==============  ==========
+
+In the shift mode both clocks run at 100 MHz.
+
+Timing with the Liberty views
+-----------------------------
+
+The views model the func mode at one corner each. Their input checks carry
+the block's own 5% derate. Their output arcs are the late clock-to-output at
+plain delays, and a Liberty arc holds no early one. The parent therefore
+times the block as follows.
+
+- Read smr_model.sdc. It derates the smr cell's arcs late by 1.05, as the
+  block's SDC does, and early by 0.89, which makes the early
+  clock-to-output no later than the block's at any output.
+- Leave the smr cell's checks without a derate (no -cell_check).
+- Propagate the clocks. With ideal clocks OpenSTA takes the view's clock
+  tree path out of the output arcs but not out of the input checks.
+- Count the parent's driver and the slew at the pins on the parent's side.
+  The arcs start at the pin with an ideal input.
+- Treat core_rst_n and apb_rst_n as asynchronous. The views give them a
+  setup arc, derived from the block's bound on the path from the pin to its
+  synchronizer.
+
+With these rules the views agree with the block's own timing at the same
+corner, from the hand-off netlist and SPEF, within 5 ps for every input
+check and late clock-to-output, but one. The early clock-to-output of the
+views is earlier than the block's by the margin in the last column, which
+the parent's hold at its receivers can spend.
+
+Source: make handoff-views on the first full run's database
+(runs/handoff.rst); Liberty less block, in ps.
+
+======  =============  ===============  =================  ===============
+Corner  Input checks   Late clock-to-   Late clock-to-     Early margin
+                       output           output of          at the outputs
+                                        apb_pslverr
+======  =============  ===============  =================  ===============
+SS      within 0.01    within 4.15      -40.5              4.7 to 43.3
+FF      within 0.01    within 4.62      -17.1              3.7 to 20.0
+======  =============  ===============  =================  ===============
+
+apb_pslverr is the one miss. Its flop is the last of scan chain 7, and
+scan_out[7] hangs on the same net without a buffer, so that the load on
+scan_out[7] slows apb_pslverr. No Liberty arc can carry that, and the views
+time apb_pslverr 40.5 ps early at SS and 17.1 ps at FF, against the 5 fF
+that the block assumes on scan_out[7]. Until the scan_out ports get their
+buffers (signoff/pending), the parent must add those figures to
+apb_pslverr's clock-to-output, or time that path flat.
+
+Resets and test pins
+--------------------
+
+Each reset is synchronized inside the block by two flops, so either may be
+asserted and released at any time. A reset of one domain alone leaves the
+other working. The path from each reset pin to its synchronizer took 27 to
+44 ps at SS, against a bound of one period of its clock.
+
+===========  ===================================  =======================================
+Pin          Functional mode                      Scan
+===========  ===================================  =======================================
+core_rst_n   asynchronous, low for at least one   acts directly, synchronizer bypassed,
+             core_clk cycle                       held inactive during shift
+apb_rst_n    asynchronous, low for at least one   acts directly, synchronizer bypassed,
+             apb_clk cycle                        held inactive during shift
+test_mode    held low                             high
+scan_en      held low                             high during shift
+scan_in      no function                          chain inputs
+scan_out     no function                          chain outputs, inverted
+===========  ===================================  =======================================
+
+Scan shift runs at 100 MHz on both clocks. Chains 0 to 6 hold 795 core_clk
+flops each and chain 7 holds 131 apb_clk flops, so no chain mixes clocks.
+Every chain inverts, because the scan flops have only an inverted output.
+The SRAMs hold chip enable low while scan_en is high. Seven of the eight
+scan_out ports are driven straight by the net of the chain's last flop,
+which also feeds logic.
+
+SRAM models
+-----------
+
+The seven fakeram_256x128 SRAMs come from the kit with an abstract, a
+typical-only timing and power view and no layout. They are timed with that
+view and a 10% derate at SS and FF. Their power comes from that view and
+from the specification's 3 mW for each SRAM. Every figure that involves the
+SRAMs is therefore an estimate, including the power, the drop and the
+block's internal timing, and the GDS holds them as empty cells for the
+parent to fill. No path from or to a pin passes an SRAM, so the views' port
+timing does not rest on the SRAM model.
+
+Not checked
+-----------
+
+- No parent was built. The views were read back and compared with the
+  block's own timing, not used in a chip.
+- The views cover the func mode at SS and FF. There is no view of the shift
+  mode, whose timing at the parent rests on smr_shift.sdc and flat timing,
+  and none at TT.
+- The input checks assume an ideal slew at the pins. A slower edge from the
+  parent adds to the first stage inside the block, which no scalar check
+  shows.
+- The early derate of 0.89 rests on the first full run alone. The
+  comparison of each later run checks that it still holds.
+- The GDS was not checked with the SRAMs' layout in place, and the abstract
+  has no antenna values.

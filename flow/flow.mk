@@ -55,15 +55,3 @@ layout-png: finish
 	$(PYTHON_EXE) tools/layout_png.py $(FLOW_RESULTS)/6_final.def runs/layout.png --width 900 \
 		--lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
 		$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF_DIR)/fakeram_256x128.lef
-
-# hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of the final database
-HANDOFF = build/handoff
-handoff: finish
-	mkdir -p $(HANDOFF)
-	for corner in SS FF; do \
-		HANDOFF_CORNER=$$corner RESULTS=$(FLOW_RESULTS) HANDOFF=$(HANDOFF) openroad -exit -no_init -threads 4 \
-			flow/scripts/handoff.tcl > $(HANDOFF)/handoff_$$corner.log 2>&1 || exit 1; \
-	done
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/
-	cp flow/sdc/smr.sdc $(HANDOFF)/smr.sdc
-	ls $(HANDOFF)
