@@ -125,13 +125,13 @@ on the database after the clock tree step.
    * - U1
      - serious
      - The core height follows the synthesized area. An upright SRAM needs 312 rows, which 4:1 at 53% gives only from 5,270 um2 of synthesized cells upward, 2.6% below the present netlist. One intermediate netlist (5,143 um2) gave 310 rows.
-     - The pre-floorplan hook raises the core to 312 rows where the area falls short. The outline declared at RTL freeze (core 339.120 x 84.510 um) holds 313 rows.
-     - make floorplan (FLW-913 where the hook acts); the outline record at RTL freeze
+     - The outline is frozen at RTL freeze and given to the flow as explicit core and die areas (core 339.120 x 84.510 um, 313 rows), so no netlist moves it. The pre-floorplan hook that raised the core is removed, since it has nothing left to do.
+     - make check-floorplan (outline coordinates and 313 rows, with a negative test on a moved outline)
    * - U2
      - medium
      - After the clock tree the worst setup path at SS (ldpc_ready to the link's data register, +19.0 ps) carries 190.8 ps of hold buffers, five of them on the shared port net, because the port flop needs them for hold at FF.
-     - None yet. Hold delay placed after the fanout point, on the port flop's branch alone, would give the enable logic its time back.
-     - signoff slack after routing
+     - The clock tree hook puts a buffer on the port flop's branch of the ldpc_ready net before hold repair, so that hold delay for the port flop lands on that branch alone.
+     - signoff slack after routing (setup on the ldpc_ready path, runs/closure.rst)
    * - U3
      - low
      - The SRAM clock step stops after three buffers without a message, and leaves u_sram_d0 57.5 ps ahead at SS. At FF three sample SRAMs lead by under 20 ps, and they gain nothing against the registers that write them.
@@ -145,8 +145,8 @@ on the database after the clock tree step.
    * - U5
      - low
      - The pin placer packs 32 of the 36 fe pins and all ldpc pins into 3.3 um at x = 183 to 187 um, 10 of each group over D0 itself.
-     - None yet. The pin regions should be the rows between S3 and D0, about 155 to 184 um.
-     - make check-floorplan, once it holds pins off the SRAMs
+     - flow/scripts/pins.tcl places both groups on M5 every 0.768 um, centred between S3 and D0 and clear of their halos (x = 154.8 to 181.6 um).
+     - make check-floorplan (pins off the SRAMs and their halos, inside the gap, at least 0.768 um apart, with a negative test on a pin moved over D0)
    * - U6
      - low
      - The document did not say whether 4:1 and 53% name the core or the die. They hold for the core (4.01, 53.2%) and not for the die (3.86, 50.0%).

@@ -26,14 +26,16 @@ EQ_TAPS = 14, RTL freeze   5,411 um2          339.120 x 84.510        28,659    
 =========================  =================  ======================  ===============  ==================
 
 The equalizer length was set to 14 from the placed cell count (42,207 cells
-without taps at 10, 44,867 at 14, against the planned 50,000). The outline
-is fixed at RTL freeze from the netlist of that day.
+without taps at 10, 44,867 at 14, against the planned 50,000).
 
-The core height follows the synthesized area, and an upright SRAM needs 312
-rows of 0.27 um. At 4:1 and 53% that takes at least 5,270 um2 of
-synthesized standard cells. Where a netlist gives less, a pre-floorplan hook
-(flow/scripts/outline.tcl) raises the core to 312 rows and narrows it to
-keep the utilization.
+The outline is fixed at RTL freeze from the netlist of that day and is given
+to the flow as explicit areas (DIE_AREA and CORE_AREA in flow/config.mk), so
+that no later netlist moves it. The core is 339.120 x 84.510 um in 313 rows,
+from (2.052, 2.160) to (341.172, 86.670), and the die 343.172 x 88.793 um
+(30,471.3 um2, against the limit of 30,472 um2). An upright SRAM needs 312
+rows, so the frozen core holds it with one row to spare. The floorplan check
+(flow/check_floorplan.tcl) holds the placed design to these coordinates and
+to the 313 rows.
 
 SRAM placement
 --------------
@@ -69,11 +71,19 @@ Pins
 ============================  ======  ==============================================
 Group                         Edge    Place
 ============================  ======  ==============================================
-fe_*                          north   30 um span centred on the strip
-ldpc_*                        south   30 um span centred on the strip
+fe_*                          north   M5, one pin every 0.768 um, between S3 and D0
+ldpc_*                        south   M5, one pin every 0.768 um, between S3 and D0
 core_clk                      west    mid height
 apb_*, resets, apb_clk, scan  west    along the edge
 ============================  ======  ==============================================
+
+The fe and ldpc pins are placed by script (flow/scripts/pins.tcl) before
+the pin placer runs. Each group is centred in the logic gap between S3 and
+D0, clear of both SRAMs and their 2 um halos, over the capture and link port
+registers, with 16 M5 tracks between pins. The 36 fe pins then span 26.9 um
+(x = 154.8 to 181.6 um) and the 35 ldpc pins 26.1 um. Left to the pin
+placer inside a 30 um window, both groups had been packed on neighbouring
+tracks at x = 183 to 187 um, partly over D0.
 
 Power grid
 ----------

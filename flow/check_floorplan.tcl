@@ -147,7 +147,10 @@ foreach line [split [read $config] "\n"] {
     }
 }
 close $config
-foreach {name value} {MAX_ROUTING_LAYER M7 CORE_UTILIZATION 53 CORE_ASPECT_RATIO 0.25} {
+# the outline frozen at RTL freeze
+set frozen_die {0 0 343.172 88.793}
+set frozen_core {2.052 2.160 341.172 86.670}
+foreach {name value} [list MAX_ROUTING_LAYER M7 DIE_AREA $frozen_die CORE_AREA $frozen_core] {
     expect {[dict exists $settings $name] && [dict get $settings $name] eq $value} \
         "flow setting $name is $value ([expr {[dict exists $settings $name] ? [dict get $settings $name] : "unset"}])"
 }
@@ -162,7 +165,24 @@ set core_height [um [$core dy]]
 set core_area [expr {$core_width * $core_height}]
 
 # outline and utilization
-expect {abs($core_height / $core_width - 0.25) < 0.01} [format "core %.3f x %.3f um is 4:1" $core_width $core_height]
+proc same_box {box frozen} {
+    foreach value $box expected $frozen {
+        if {abs($value - $expected) > 0.0005} {
+            return 0
+        }
+    }
+    return 1
+}
+set die_box [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+expect {[same_box $die_box $frozen_die]} "die at the frozen outline ($die_box)"
+expect {[same_box $core_box $frozen_core]} "core at the frozen outline ($core_box)"
+expect {[um [$die dx]] * [um [$die dy]] <= 30472} [format "die area %.1f um2" [expr {[um [$die dx]] * [um [$die dy]]}]]
+set row_heights {}
+foreach row [$block getRows] {
+    dict set row_heights [lindex [$row getOrigin] 1] 1
+}
+expect {[dict size $row_heights] == 313} [format "core %.3f x %.3f um in %d rows" $core_width $core_height [dict size $row_heights]]
 set synthesized [odb::dbDatabase_create]
 if {[info exists ::env(SYNTH_ODB)]} {
     odb::read_db $synthesized $::env(SYNTH_ODB)
@@ -174,7 +194,7 @@ foreach inst [[[$synthesized getChip] getBlock] getInsts] {
     set master [$inst getMaster]
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-expect {abs($area / $core_area - 0.53) < 0.005} \
+expect {$area / $core_area <= 0.535} \
     [format "starting utilization %.1f%% (%.0f um2 synthesized over %.0f um2 of core)" [expr {100 * $area / $core_area}] $area $core_area]
 set placed 0
 foreach inst [$block getInsts] {
@@ -301,10 +321,22 @@ foreach net {VDD VSS} {
     expect {!$failed && $connected == 1} "$net grid in one piece"
 }
 
-# pins by edge
-set centre [expr {([$die xMin] + [$die xMax]) / 2}]
-# io.tcl restricts both groups to 15 um either side of the centre; a pin on the last slot may sit a few nm past it
-set span [expr {round(15.05 * $dbu)}]
+# pins by edge; fe and ldpc pins in the gap between s3 and d0, clear of every sram and its halo
+set gap_west [expr {[[[dict get $srams s3] getBBox] xMax] + round($halo * $dbu)}]
+set gap_east [expr {[[[dict get $srams d0] getBBox] xMin] - round($halo * $dbu)}]
+proc over_sram {box} {
+    upvar srams srams halo halo dbu dbu
+    set margin [expr {round($halo * $dbu)}]
+    dict for {key inst} $srams {
+        set sram [$inst getBBox]
+        if {[$box xMax] > [$sram xMin] - $margin && [$box xMin] < [$sram xMax] + $margin} {
+            return 1
+        }
+    }
+    return 0
+}
+set over {}
+set spread {fe_ {} ldpc_ {}}
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set misplaced {}
 set high_pins {}
@@ -322,12 +354,14 @@ foreach bterm [$block getBTerms] {
     }
     set box [$bterm getBBox]
     set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
-    if {[string match fe_* $name]} {
-        set side north
-        set ok [expr {[$box yMax] == [$die yMax] && abs([$box xCenter] - $centre) <= $span}]
-    } elseif {[string match ldpc_* $name]} {
-        set side south
-        set ok [expr {[$box yMin] == [$die yMin] && abs([$box xCenter] - $centre) <= $span}]
+    if {[regexp {^(fe_|ldpc_)} $name -> group]} {
+        set side [expr {$group eq "fe_" ? "north" : "south"}]
+        set edge [expr {$group eq "fe_" ? [$box yMax] == [$die yMax] : [$box yMin] == [$die yMin]}]
+        set ok [expr {$edge && [$box xMin] >= $gap_west && [$box xMax] <= $gap_east}]
+        if {[over_sram $box]} {
+            lappend over $name
+        }
+        dict lappend spread $group [$box xCenter]
     } elseif {$name eq "core_clk"} {
         set side "west at mid height"
         set ok [expr {[$box xMin] == [$die xMin] && abs(([$box yMin] + [$box yMax]) / 2 - $middle) <= $dbu}]
@@ -347,6 +381,15 @@ foreach side {north south west "west at mid height"} {
     expect {[llength $missed] == 0} "pins on the $side edge $missed"
 }
 expect {[dict size $high_pins] == 0} "signal pins on M1 to M7 $high_pins"
+expect {[llength $over] == 0} "fe and ldpc pins off the srams and their halos [lrange $over 0 4]"
+dict for {group centres} $spread {
+    set centres [lsort -integer $centres]
+    set closest [[$block getDieArea] dx]
+    foreach a [lrange $centres 0 end-1] b [lrange $centres 1 end] {
+        set closest [expr {min($closest, $b - $a)}]
+    }
+    expect {$closest >= round(0.768 * $dbu)} [format "%s pins spread, at least %.3f um apart" $group [um $closest]]
+}
 
 # port registers are free-running flops, and no port reaches a clock gate
 set gated {}

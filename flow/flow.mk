@@ -11,13 +11,26 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_STAGES = synth floorplan place cts route finish
 
-.PHONY: $(FLOW_STAGES) handoff macro-access check-floorplan check-floorplan-final test-check-floorplan placed-timing cts-timing layout-png
+.PHONY: $(FLOW_STAGES) eco clock-report clock-report-final macro-access check-floorplan check-floorplan-final test-check-floorplan placed-timing cts-timing layout-png
 
 # results are kept where the content of their inputs is unchanged, whatever the dates
 $(FLOW_STAGES):
 	python3 flow/stage_stamps.py restore --work $(FLOW_WORK)
 	$(ORFS) $@
 	python3 flow/stage_stamps.py record $@ --work $(FLOW_WORK)
+
+# The ECO stage repairs the routed database on extracted parasitics and routes the change, between
+# detailed routing and the finish stage, which reads its result as 5_route.odb.
+eco: route
+	python3 flow/stage_stamps.py restore --work $(FLOW_WORK)
+	if grep -qx eco $(FLOW_WORK)/stamps/kept; then \
+		echo "eco kept"; \
+	else \
+		$(MAKE) --no-print-directory eco-run && \
+		cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb && \
+		python3 flow/stage_stamps.py record eco --work $(FLOW_WORK); \
+	fi
+finish: eco
 
 macro-access: place
 	mkdir -p $(FLOW_WORK)/macro_access
@@ -55,3 +68,18 @@ layout-png: finish
 	$(PYTHON_EXE) tools/layout_png.py $(FLOW_RESULTS)/6_final.def runs/layout.png --width 900 \
 		--lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
 		$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF_DIR)/fakeram_256x128.lef
+
+# clock insertion, spread and slew after the tree (placement estimates) and on the final database
+clock-report: cts
+	for corner in SS TT FF; do \
+		CORNER_NAME=$$corner ODB=$(FLOW_RESULTS)/4_cts.odb openroad -exit -no_init -threads 4 \
+			flow/scripts/clock_report.tcl 2>&1 | grep "^$$corner \|^clock report" || exit 1; \
+	done > $(FLOW_WORK)/clock_report_cts.txt
+	cat $(FLOW_WORK)/clock_report_cts.txt
+
+clock-report-final: finish
+	for corner in SS TT FF; do \
+		CORNER_NAME=$$corner ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef \
+			openroad -exit -no_init -threads 4 flow/scripts/clock_report.tcl 2>&1 | grep "^$$corner \|^clock report" || exit 1; \
+	done > $(FLOW_WORK)/clock_report_final.txt
+	cat $(FLOW_WORK)/clock_report_final.txt

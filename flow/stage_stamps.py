@@ -1,11 +1,12 @@
 # Make compares dates, and a new checkout dates every source anew. Before each flow call the results
 # of every stage whose inputs have the recorded content are dated after those inputs, in stage order,
 # up to the first stage that differs; make rebuilds from there. Hashes are recorded after a call
-# that succeeded.
+# that succeeded, with the inputs as they were when the call started.
 
 import argparse
 import glob
 import hashlib
+import json
 import os
 import sys
 import time
@@ -13,17 +14,20 @@ import time
 STAGES = [
     ("synth", ["rtl/*.sv", "flow/config.mk", "flow/flow.mk", "flow/sdc/smr.sdc",
                "flow/scripts/synth_keep.tcl"]),
-    ("floorplan", ["flow/scripts/outline.tcl", "flow/scripts/scan_swap.tcl", "flow/scripts/io.tcl",
-                   "flow/scripts/floorplan.tcl", "flow/scripts/pdn.tcl"]),
-    ("place", ["flow/scripts/scan_stitch.tcl", "flow/scripts/detail_place.tcl"]),
-    ("cts", ["flow/scripts/clock_tree_pre.tcl", "flow/scripts/clock_tree_post.tcl"]),
+    ("floorplan", ["flow/scripts/scan_swap.tcl", "flow/scripts/io.tcl", "flow/scripts/floorplan.tcl",
+                   "flow/scripts/pdn.tcl"]),
+    ("place", ["flow/scripts/pins.tcl", "flow/scripts/scan_stitch.tcl", "flow/scripts/detail_place.tcl"]),
+    ("cts", ["flow/scripts/clock_tree_pre.tcl", "flow/scripts/clock_tree_post.tcl",
+             "flow/scripts/clock_arrivals.tcl"]),
     ("route", []),
+    ("eco", ["flow/scripts/eco.tcl"]),
     ("finish", ["flow/scripts/final_report_pre.tcl"]),
 ]
 
 # result files by stage, from the flow's own naming
 PREFIXES = {"synth": ("1_", "clock_period.txt", "mem.json"), "floorplan": ("2_",), "place": ("3_",),
-            "cts": ("4_",), "route": ("5_", "route.guide"), "finish": ("6_",)}
+            "cts": ("4_",), "route": ("5_1_", "5_2_", "5_3_", "5_route", "route.guide"), "eco": ("5_4_",),
+            "finish": ("6_",)}
 
 
 def stage_hashes():
@@ -52,6 +56,9 @@ def stage_files(results, logs, stage):
 
 
 def restore(args, hashes):
+    kept = []
+    with open(os.path.join(args.stamps, "kept"), "w") as listing:
+        listing.write("")
     if not os.path.isdir(args.results):
         return
     moment = time.time()
@@ -70,6 +77,9 @@ def restore(args, hashes):
             moment += 0.001
             os.utime(path, (moment, moment))
         print(f"stage_stamps: {stage} kept ({len(files)} files)")
+        kept.append(stage)
+        with open(os.path.join(args.stamps, "kept"), "w") as listing:
+            listing.write("".join(name + "\n" for name in kept))
 
 
 def record(args, hashes):
@@ -91,10 +101,19 @@ def main():
     args.results = os.path.join(args.work, "results/asap7/smr/base")
     args.logs = os.path.join(args.work, "logs/asap7/smr/base")
     args.stamps = os.path.join(args.work, "stamps")
-    hashes = stage_hashes()
+    # A stage records the hashes of the inputs it started from, not of inputs edited while it ran.
+    started = os.path.join(args.stamps, "started")
     if args.action == "restore":
+        hashes = stage_hashes()
+        os.makedirs(args.stamps, exist_ok=True)
+        with open(started, "w") as pending:
+            json.dump(hashes, pending)
         restore(args, hashes)
     else:
+        if not os.path.exists(started):
+            sys.exit("stage_stamps: no hashes from the start of the stage")
+        with open(started) as pending:
+            hashes = json.load(pending)
         record(args, hashes)
 
 

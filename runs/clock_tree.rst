@@ -88,10 +88,59 @@ edges at SS with placement parasitics (reports/4_clock_tree.rpt)::
 Setup and hold come from make cts-timing (flow/scripts/placed_timing.tcl on
 4_cts.odb, one corner a session, propagated clocks, placement parasitics).
 
+Closure: long leaves
+--------------------
+
+The first full run failed the clock slew limit at TT: 226.8 ps against
+60 ps on 112 of 5,696 register clock pins, on 13 leaf nets. The project's
+clock report (flow/scripts/clock_report.tcl, make clock-report-final) on its
+routed database shows why::
+
+   TT clock pin slew worst 226.8 ps, 112 of 5703 pins over 60 ps on 13 nets
+   TT   clknet_1_1__leaf_u_branch_metric.config_clk 13 sinks, worst 226.8 ps, driver 39.4 um from their centre
+   TT   clknet_4_0__leaf_core_clk_regs 8 sinks, worst 75.0 ps, driver 74.5 um from their centre
+   TT   clknet_3_5__leaf_u_timing_loop.loop_clk 17 sinks, worst 100.3 ps, driver 43.6 um from their centre
+
+Two causes stood out. The builder stops splitting a clock net once a region
+holds 15 sinks or fewer, whatever their spread, so a gated group of 13
+configuration registers got a single leaf over 46 x 38 um. Many leaf
+buffers had also been placed over an SRAM and pushed to its halo edge (x =
+183.2, 131.7 and 95.0 um), up to 74 um from their sinks. Placement
+estimates on the same tree read only 67.8 ps worst at TT, so the flow could
+not see the miss before extraction.
+
+A first change clustered sinks in groups of 16 within 20 um (CTS_CLUSTER_SIZE,
+CTS_CLUSTER_DIAMETER; 20 um is less than an SRAM with both halos, 20.7 um).
+It left the long nets as they were, 79 clock nets with driver and sinks over
+40 um against 77, because the builder's stop at 15 sinks comes first. The
+post-tree hook now splits every leaf whose driver and registers span over
+40 um into groups within 20 x 20 um, each fed by a BUFx4 at its centre
+(54 nets split in the closure run). Clock nets over 40 um then fell to 10,
+all on the tree above the clock gates, and the slew at register clock pins
+with placement estimates to 45.9 ps at TT (first run, same estimates:
+67.8 ps).
+
+Insertion and spread, closure run after the tree (make clock-report,
+placement estimates, rising arrivals at register clock pins):
+
+======  =============================  ============  ==========================
+Corner  core_clk min / mean / max (ps)  Spread (ps)   apb_clk mean, spread (ps)
+======  =============================  ============  ==========================
+SS      358.6 / 409.4 / 468.0           109.4         153.6, 2.8
+TT      268.8 / 306.3 / 348.6           79.8          112.5, 2.2
+FF      217.9 / 247.3 / 279.9           62.1          89.0, 3.5
+======  =============================  ============  ==========================
+
+SRAM offsets from the register mean at SS run from -49.4 ps (S1) to
++12.6 ps (D1), and at FF from -27.2 to +6.1 ps. The first run's routed
+database gave an SS spread of 126.3 ps (336.2 / 383.9 / 462.6) and SRAMs
+from -40.6 to +24.0 ps.
+
 Open
 ----
 
-Hold repair inserted 5,400 buffers, nearly one for each scan flop. Most
-were on scan-in pins: the chains are stitched by location, so neighbours in
-a chain can sit on different gated branches up to 98 ps apart. Stitching
-each chain within one gated branch where it can would remove most of them.
+The tree is still the builder's, rooted in the middle of the band, not the
+plan's trunk from the west entry. The register spread at SS is 109 ps
+after the tree, about what the first run had (98 ps), and skew between
+gated branches still costs hold buffers (runs/hold.rst). A trunk of own
+buffers with the gated branches balanced to it was not tried.

@@ -21,43 +21,86 @@ proc ungated_from {net root} {
     return 0
 }
 
-# latest rising arrival at a pin, in ps
-proc rise_arrival {pin} {
-    set latest ""
-    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-    while {[$paths has_next]} {
-        set arrival [[$paths next] arrival]
-        if {$latest eq "" || $arrival > $latest} {
-            set latest $arrival
-        }
-    }
-    $paths finish
-    if {$latest eq ""} {
-        utl::error FLW 924 "clock tree: no arrival at [get_full_name $pin]"
-    }
-    return [expr {$latest * 1e12}]
-}
-
-proc register_mean {clock} {
-    # arrivals are found by a full timing update
-    report_worst_slack -max
-    set arrivals {}
-    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock == 1"] {
-        if {[[[sta::sta_to_db_pin $pin] getInst] isBlock]} {
-            continue
-        }
-        lappend arrivals [rise_arrival $pin]
-    }
-    if {[llength $arrivals] == 0} {
-        utl::error FLW 923 "clock tree: no register arrivals for $clock"
-    }
-    return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
-        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
-}
+source [file join [file dirname [info script]] clock_arrivals.tcl]
 
 # port budgets follow the built tree
 set ::clock_tree_built 1
 source $::env(SMR_SDC)
+estimate_parasitics -placement
+
+# The builder stops splitting a clock net at 15 sinks whatever their spread, so a small gated group, a
+# leaf of the sparse ungated registers or a register hung on an upper level can lie 100 um from its
+# driver, which extraction put at up to 227 ps of slew where estimates read 68. Where a tree buffer and
+# its registers span over 40 um, the registers are split into groups within 20 x 20 um, each fed by a
+# buffer at its centre. Tree buffers and dummy loads on the net stay where they are.
+proc leaf_groups {sinks} {
+    set reach [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set groups {}
+    set remaining [lsort -integer -index 1 $sinks]
+    while {[llength $remaining] > 0} {
+        lassign [lindex $remaining 0] seed seed_x seed_y
+        set group {}
+        set rest {}
+        foreach sink $remaining {
+            lassign $sink iterm x y
+            if {$x - $seed_x <= $reach && abs($y - $seed_y) <= $reach / 2} {
+                lappend group $sink
+            } else {
+                lappend rest $sink
+            }
+        }
+        lappend groups $group
+        set remaining $rest
+    }
+    return $groups
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set split 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set sinks {}
+    lassign [[$inst findITerm Y] getAvgXY] found low_x low_y
+    set high_x $low_x
+    set high_y $low_y
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+        set low_x [expr {min($low_x, $x)}]
+        set low_y [expr {min($low_y, $y)}]
+        set high_x [expr {max($high_x, $x)}]
+        set high_y [expr {max($high_y, $y)}]
+    }
+    if {[llength $sinks] == 0 || ($high_x - $low_x + $high_y - $low_y) <= 40 * $dbu} {
+        continue
+    }
+    set index 0
+    foreach group [leaf_groups $sinks] {
+        set pins {}
+        set sum_x 0
+        set sum_y 0
+        foreach sink $group {
+            lassign $sink iterm x y
+            lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set centre [list [expr {$sum_x / [llength $group] / double($dbu)}] [expr {$sum_y / [llength $group] / double($dbu)}]]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location $centre \
+            -buffer_name [$inst getName]_split_$index -net_name [$net getName]_split_$index
+        incr index
+    }
+    incr split
+    utl::info FLW 927 "clock tree: [llength $sinks] registers of [$net getName] split into $index groups"
+}
+utl::info FLW 928 "clock tree: $split leaf nets over 40 um split"
+detailed_placement
 estimate_parasitics -placement
 
 # The registers sit mostly behind clock gates, and the few ungated ones are clocked late. Each sram
@@ -167,6 +210,21 @@ foreach clock {core_clk apb_clk} {
 close $report
 report_clock_skew -setup
 report_clock_skew -hold
+
+# Hold at the sram inputs fell by up to 38 ps from the tree to the routed block in the first full run,
+# mostly as the sram clock pins were reached later once routed, so repair keeps 30 ps more there.
+set sram_hold_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "name == clk"]
+set_clock_uncertainty -hold 38 $sram_hold_pins
+
+# ldpc_ready feeds its port flop and the link's output enable. The port flop's hold delay goes on a
+# branch of its own, so that the enable path to the data register keeps its setup time.
+set ready_pin [get_pins -of_objects [get_cells {u_link.ready_registered*}] -filter "name == D"]
+if {[llength $ready_pin] != 1} {
+    utl::error FLW 926 "clock tree: the ldpc_ready port flop was not found"
+}
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $ready_pin -buffer_name ldpc_ready_port_buffer \
+    -net_name ldpc_ready_port
+estimate_parasitics -placement
 
 # timing repair, then legalize what it added
 repair_timing_helper

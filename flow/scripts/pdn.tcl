@@ -9,7 +9,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 0.4 -pitch 10.8 -offset 1.0
+# Each M5 to M8 via stack leaves an M6 pad as tall as the M8 strap, and M6 allows at most 0.64 um
+# and no even multiple of 32 nm.
+add_pdn_stripe -grid core -layer M8 -width 0.544 -spacing 0.4 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

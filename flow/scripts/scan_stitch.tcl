@@ -1,5 +1,6 @@
 # eight chains stitched by placement: 0 to 6 on core_clk flops, 7 on apb_clk flops
 set block [ord::get_db_block]
+set db [ord::get_db]
 
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
@@ -184,10 +185,18 @@ for {set chain 0} {$chain < 8} {incr chain} {
             $load connect $previous
         }
     }
-    foreach port [$net getBTerms] {
-        $port connect $previous
-    }
     odb::dbInst_destroy $tie
-    odb::dbNet_destroy $net
+
+    # a buffer of its own drives the port, since the last QN also feeds logic
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    if {[$port getNet] eq $net} {
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+        $buffer setLocation {*}[[lindex $flops end] getLocation]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $net
+    } else {
+        odb::dbNet_destroy $net
+    }
     utl::info FLW 923 "scan stitch: chain $chain holds [llength $flops] flops on [dict get $clock_of [lindex $flops 0]]"
 }

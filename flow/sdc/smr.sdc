@@ -114,9 +114,16 @@ set_max_delay $apb_period -ignore_clock_latency -from [get_ports apb_rst_n]
 set_false_path -hold -from [get_ports apb_rst_n]
 
 # crossings
-# sources of the listed crossings alone, so that any other path between the clocks is timed
-set core_crossing [get_cells {u_regs.access_acknowledge* u_regs.core_in_reset* u_control.irq_level* u_regs.access_rdata*}]
-set apb_crossing [get_cells {u_apb_bridge.access_request* u_apb_bridge.access_address* u_apb_bridge.access_write* u_apb_bridge.access_wdata*}]
+# Sign-off bounds the sources of the listed crossings alone, so that any other path between the clocks
+# is timed. The flow swaps in scan flops after it reads this file, which would leave a register list
+# empty in the constraints it writes, so the flow bounds the crossings from clock to clock.
+if {$sdc_mode eq "flow"} {
+    set core_crossing [get_clocks core_clk]
+    set apb_crossing [get_clocks apb_clk]
+} else {
+    set core_crossing [get_cells {u_regs.access_acknowledge* u_regs.core_in_reset* u_control.irq_level* u_regs.access_rdata*}]
+    set apb_crossing [get_cells {u_apb_bridge.access_request* u_apb_bridge.access_address* u_apb_bridge.access_write* u_apb_bridge.access_wdata*}]
+}
 # core to apb acknowledge, read data and interrupt: one core period keeps the data ahead of the synchronized acknowledge
 set_max_delay $core_period -ignore_clock_latency -from $core_crossing -to [get_clocks apb_clk]
 # asynchronous clocks, no hold relation

@@ -52,3 +52,26 @@ TCL
 openroad -exit -no_init $work/cut_supply.tcl > $work/cut_supply.log 2>&1 || { echo "could not cut the supply ($work/cut_supply.log)"; exit 1; }
 run_check $work/cut_supply.odb flow/config.mk $work/supply.log
 expect_failure supply $work/supply.log $? "every supply pin on a supply net"
+
+cat > $work/move_outline.tcl <<TCL
+read_db $placed
+set block [ord::get_db_block]
+set die [odb::Rect]
+\$die init 0 0 350000 88793
+\$block setDieArea \$die
+write_db $work/moved_outline.odb
+TCL
+openroad -exit -no_init $work/move_outline.tcl > $work/move_outline.log 2>&1 || { echo "could not move the outline ($work/move_outline.log)"; exit 1; }
+run_check $work/moved_outline.odb flow/config.mk $work/outline.log
+expect_failure outline $work/outline.log $? "die at the frozen outline"
+
+cat > $work/pin_over_sram.tcl <<TCL
+read_db $placed
+set sram [[ord::get_db_block] findInst u_sram_d0.u_ram]
+set x [expr {([[\$sram getBBox] xMin] + [[\$sram getBBox] xMax]) / 2000.0}]
+place_pin -pin_name fe_valid -layer M5 -location [list \$x 88.793] -force_to_die_boundary
+write_db $work/pin_over_sram.odb
+TCL
+openroad -exit -no_init $work/pin_over_sram.tcl > $work/pin_over_sram.log 2>&1 || { echo "could not move the pin ($work/pin_over_sram.log)"; exit 1; }
+run_check $work/pin_over_sram.odb flow/config.mk $work/pin_sram.log
+expect_failure pin_over_sram $work/pin_sram.log $? "fe and ldpc pins off the srams"

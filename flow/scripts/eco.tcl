@@ -1,0 +1,341 @@
+# extract_parasitics rewrites the routed wires in the database that it reads, after which the router finds
+# violations on almost every net. Extraction runs in a session of its own, and this one reads its spef, once for
+# each corner.
+if {[info exists ::env(ECO_EXTRACT)]} {
+    lassign $::env(ECO_EXTRACT) database spef
+    read_db $database
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    exit
+}
+
+set_thread_count $::env(NUM_CORES)
+set started [clock seconds]
+set record [open $::env(ECO_RECORD) w]
+set work [file rootname $::env(ECO_OUT)]
+
+proc note {text} {
+    puts $::record $text
+    flush $::record
+    puts "eco: $text"
+}
+
+# pins of every signal net with the cell behind each, and every cell's master and status
+proc netlist_state {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                {*}[$inst getLocation] [$inst getOrient]]
+        }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+    }
+    return [list $nets $cells]
+}
+
+proc extract {database spef} {
+    set ::env(ECO_EXTRACT) [list $database $spef]
+    exec [info nameofexecutable] -exit -no_init -threads 4 [info script] >@ stdout 2>@ stderr
+    unset ::env(ECO_EXTRACT)
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc check_report {corner check} {
+    sta::redirect_string_begin
+    report_check_types -$check -scenes $corner
+    set text [sta::redirect_string_end]
+    set worst ""
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\((VIOLATED|MET)\)} $line -> pin limit value slack]} {
+            if {$worst eq ""} {
+                set worst [list $value $limit $pin]
+            }
+        }
+    }
+    if {$worst eq ""} {
+        error "eco: no $check check read at $corner"
+    }
+    return $worst
+}
+
+proc endpoints {corner side {slack_max ""}} {
+    set arguments [list -path_delay $side -scenes $corner -group_path_count 100000 -endpoint_path_count 1]
+    if {$slack_max ne ""} {
+        lappend arguments -slack_max [sta::time_ui_sta $slack_max]
+    }
+    return [find_timing_paths {*}$arguments]
+}
+
+proc worst_slack {corner side} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] {
+        set slack [sta::time_sta_ui [$path slack]]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    if {$worst eq ""} {
+        error "eco: no $side paths at $corner"
+    }
+    return $worst
+}
+
+# worst value and count over the limit for slew, capacitance and fanout, worst slack and failing endpoints for
+# setup and hold, at each corner
+proc figures {} {
+    set found {}
+    foreach corner $::env(CORNERS) {
+        foreach check {max_slew max_capacitance max_fanout} {
+            lassign [check_report $corner $check] value limit pin
+            sta::redirect_string_begin
+            report_check_types -$check -scenes $corner -violators
+            set over [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
+            dict set found $corner $check [list $value $over "limit [format %.2f $limit], at $pin"]
+        }
+        foreach side {max min} check {setup hold} {
+            dict set found $corner $check [list [worst_slack $corner $side] [llength [endpoints $corner $side 0]] ""]
+        }
+    }
+    return $found
+}
+
+proc figure_table {before after} {
+    note "slew and slack in ps, capacitance in fF; count is pins over the limit or endpoints failing"
+    note [format "%-6s %-16s %10s %6s %10s %6s" corner check before count after count]
+    dict for {corner checks} $before {
+        dict for {check figure} $checks {
+            lassign $figure value over where
+            lassign [dict get $after $corner $check] value_after over_after where_after
+            note [format "%-6s %-16s %10.2f %6d %10.2f %6d   %s" $corner $check $value $over $value_after \
+                $over_after $where_after]
+        }
+    }
+}
+
+# libraries and database
+source $::env(PLATFORM_TCL)
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $::env(ECO_IN)
+set block [ord::get_db_block]
+source $::env(SET_RC_TCL)
+source $::env(FASTROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+note "input $::env(ECO_IN)"
+
+# parasitics before the changes
+extract $::env(ECO_IN) ${work}_before.spef
+
+# constraints
+# The port budgets are counted from a register clock pin that the SDC picks by its arrival, so the SDC is read
+# once the extracted parasitics are in, as at sign-off.
+set ::clock_tree_built 1
+source $::env(SMR_SDC)
+set_propagated_clock [all_clocks]
+set before [figures]
+
+# repair
+remove_fillers
+lassign [netlist_state] nets_before cells_before
+global_route -start_incremental
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set design_arguments {}
+foreach {variable option} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+        lappend design_arguments $option $::env($variable)
+    }
+}
+note "repair_design $design_arguments"
+repair_design {*}$design_arguments -verbose
+
+# Setup and hold are repaired up to the slack that they had before, not to the flow's margins: the parasitics
+# are extracted, so no estimate error needs covering, and a margin would rework every path within it.
+set setup_margin [tcl::mathfunc::max 0.0 \
+    [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {lindex [dict get $before $corner setup] 0}]]]
+set hold_margin [tcl::mathfunc::max 0.0 \
+    [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {lindex [dict get $before $corner hold] 0}]]]
+note [format "setup repaired up to %.2f ps, hold up to %.2f ps" $setup_margin $hold_margin]
+repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(TNS_END_PERCENT) -verbose
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+
+# repair_timing -hold can give up on a few endpoints (RSZ-0064): each that still fails gets a buffer of its own
+set index 0
+foreach corner $::env(CORNERS) {
+    foreach path [endpoints $corner min 0] {
+        set pin [$path pin]
+        if {[$pin is_top_level_port]} {
+            continue
+        }
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list [get_full_name $pin]] \
+            -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+        incr index
+    }
+}
+if {$index > 0} {
+    note "hold buffers inserted by hand: $index"
+}
+
+# legalize new and resized cells only
+lassign [netlist_state] nets_repaired cells_repaired
+set locked {}
+dict for {name state} $cells_repaired {
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [lindex $state 0] \
+        && [lindex $state 1] eq "PLACED"} {
+        set inst [$block findInst $name]
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# changes against the routed database
+lassign [netlist_state] nets_after cells_after
+set added 0
+set resized 0
+set removed 0
+dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name]} {
+        incr added
+    } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $state 0]} {
+        incr resized
+    }
+}
+dict for {name state} $cells_before {
+    if {![dict exists $cells_after $name]} {
+        incr removed
+    }
+}
+set changed {}
+dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+        lappend changed $name
+    }
+}
+note "cells added $added, resized $resized, removed $removed; nets with changed or moved pins [llength $changed]"
+
+# Where the repair changed nothing, the routed database goes on as it is and is not routed again.
+if {$added == 0 && $resized == 0 && $removed == 0 && [llength $changed] == 0} {
+    note "no change: the routed database is kept"
+    close $record
+    file copy -force $::env(ECO_IN) $::env(ECO_OUT)
+    exit
+}
+
+# reroute
+set rerouted [llength $changed]
+foreach name $changed {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -congestion_report_file ${work}_congestion.rpt
+
+# An ECO's detailed route can stop with DRT-1231 on a pin of a net that was never touched. Those nets lose their
+# wires too, and the router runs again.
+set drc_report ${work}_drc.rpt
+set route_arguments [list -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+proc route {} {
+    global block drc_report route_arguments rerouted work
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        file delete $drc_report
+        utl::teeFileBegin ${work}_route.log
+        set failed [catch {detailed_route {*}$route_arguments} message]
+        utl::teeFileEnd
+        if {!$failed} {
+            return
+        }
+        if {![string match *DRT-1231* $message]} {
+            error $message
+        }
+        set log [open ${work}_route.log]
+        set nets {}
+        foreach line [split [read $log] \n] {
+            if {![string match *DRT-1231* $line]} {
+                continue
+            }
+            foreach {-> inst_name pin_name} [regexp -all -inline {([^\s/()]+)/([^\s/()]+)} $line] {
+                set inst [$block findInst $inst_name]
+                if {$inst ne "NULL" && [set iterm [$inst findITerm $pin_name]] ne "NULL" \
+                    && [$iterm getNet] ne "NULL"} {
+                    lappend nets [$iterm getNet]
+                }
+            }
+        }
+        close $log
+        if {[llength $nets] == 0} {
+            error "eco: DRT-1231 names no net that could be rerouted"
+        }
+        foreach net [lsort -unique $nets] {
+            note "DRT-1231 on [$net getName]: wires destroyed, routed again"
+            incr rerouted
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    error "eco: detailed route failed with DRT-1231 three times"
+}
+route
+
+# antennas, as the flow repairs them
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    route
+    incr antenna_rounds
+}
+set antenna_violations [check_antennas]
+
+# router result
+if {![file exists $drc_report]} {
+    error "eco: the router wrote no violation report"
+}
+set report [open $drc_report]
+set violations [regexp -all -line {^violation type:} [read $report]]
+close $report
+if {![design_is_routed]} {
+    error "eco: nets left unrouted"
+}
+
+# fill and write
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(ECO_OUT)
+
+# figures after the changes, on a fresh extraction
+extract $::env(ECO_OUT) ${work}_after.spef
+figure_table $before [figures]
+note "nets rerouted $rerouted, router violations $violations, antenna violations $antenna_violations"
+set status [open /proc/self/status]
+regexp {VmHWM:\s+(\d+)} [read $status] -> peak
+close $status
+note [format "run time %.1f min, peak memory %.1f GB" [expr {([clock seconds] - $started) / 60.0}] [expr {$peak / 1048576.0}]]
+close $record
+
+if {$violations > 0 || $antenna_violations > 0} {
+    utl::error FLW 931 "eco: the routed database has $violations router and $antenna_violations antenna violations"
+}
