@@ -1,6 +1,6 @@
 .PHONY: vt-mix fanout test-vt-mix test-fanout
 
-vt-mix fanout test-vt-mix test-fanout: ODB = build/flow/results/asap7/smr/base/6_final.odb
+vt-mix fanout test-vt-mix test-fanout: ODB = $(FLOW_RESULTS)/6_final.odb
 
 vt-mix:
 	checks/run_db_check.sh "VT MIX" checks/vt_mix.tcl $(ODB) build/db_checks/vt_mix.log

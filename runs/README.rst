@@ -120,3 +120,15 @@ without taps, fill or decap.
      - 46,662
      - 6,439
      - routing.rst, signoff.rst
+   * - closure run, before the ECO stage
+     - 858591a (stages in one build folder)
+     - 14
+     - GDS and signoff run
+     - -13.0
+     - -22.6
+     - -2.7
+     - 0
+     - 0 router, 0 deck
+     - 44,009
+     - 6,264
+     - closure.rst, hold.rst, clock_tree.rst

@@ -1,0 +1,192 @@
+Closure run
+===========
+
+The first full run (runs/signoff.rst) ended SIGNOFF OPEN with rtl, drc,
+clocks and electrical open. This record gives the cause and fix of each,
+and the figures of the closure run that followed. The closure run is the
+flow of this checkout, staged in one build folder: synthesis, floorplan,
+placement and the clock tree from one call, then routing, the ECO stage,
+finish and `make signoff`, each stage restarted only where its inputs
+changed (flow/stage_stamps.py).
+
+Outline
+-------
+
+The outline frozen at RTL freeze is now given to the flow as DIE_AREA and
+CORE_AREA, and the pre-floorplan hook that could raise the core is gone.
+The floorplan check holds the placed design to the core (2.052, 2.160) to
+(341.172, 86.670) and the die 343.172 x 88.793 um, 313 rows and a die area
+of at most 30,472 um2, and fails on a die widened to 350 um
+(flow/tests/check_floorplan_negative.sh)::
+
+   FAIL: die at the frozen outline (0.0 0.0 350.0 88.793)
+   FAIL: die area 31077.6 um2
+
+The RTL changed after freeze for the decision limit (specification, Phase
+accumulator), and synthesis now keeps register names. The netlist of the
+closure run has 5,699 flops and 15,049.4 um2 with the SRAMs (5,218.0 um2 of
+standard cells by Liberty area), 53.2% of the frozen core.
+
+Pins
+----
+
+The fe and ldpc pins are placed by flow/scripts/pins.tcl, on M5 every
+0.768 um, centred between S3 and D0 (fe x = 154.764 to 181.644 um, ldpc
+x = 155.148 to 181.260 um). The floorplan check holds them inside that gap,
+off every SRAM and halo and at least 0.768 um apart, and fails on fe_valid
+moved over D0::
+
+   FAIL: pins on the north edge fe_valid
+   FAIL: fe and ldpc pins off the srams and their halos fe_valid
+
+Register names (rtl)
+--------------------
+
+The rtl check of the first run found 400 of 5,024 registers differing and
+347 without a partner, with 1,119 RTL and 1,067 netlist registers unpaired.
+The names in the synthesized netlist showed why: slang reads every unpacked
+array as a memory, and synthesis ran memory_share and opt_mem_widen before
+mapping, which folded the words of an array written at constant addresses
+into one or two wide words. path_metric came out as [0..1][0..79], so RTL
+path_metric[1][7] was netlist path_metric[0][17], and the registers fed from
+such arrays (decision_low and decision_high among them) then showed as
+differing. The cloned decision registers had never been merged.
+
+The canonicalize hook (flow/scripts/synth_keep.tcl) now maps the arrays to
+registers before synthesis proper, so each word keeps its own flops under
+its RTL name. On a synthesis with this hook and the scan flops swapped in,
+the rtl check passed its registers item::
+
+   6097 of 6129 registers' next states proved equal to the RTL
+   0 differences from the RTL in 64 random runs of 20000 cycles
+
+Synthesis gave 40,820 standard cells and 5,417.8 um2 (LEF footprints), 1.2%
+more than the old hook on the same RTL. Equal booth digit registers
+(coefficient one[0] and negative[0]) are still merged by opt_merge, and the
+check pairs them itself. The closure run's sign-off gives the figure on the
+final netlist below.
+
+Power grid (drc)
+----------------
+
+The first run drew 263 markers of M6.W.2 (maximum vertical width of M6,
+0.64 um) at the M5 to M8 via stacks, whose M6 pads were as tall as the
+0.8 um M8 straps. The deck also forbids an M6 width that is an even
+multiple of 32 nm (M6.W.3), so the M8 straps are now 0.544 um (17 x 32 nm),
+at the same 10.8 um pitch.
+
+Electrical
+----------
+
+The 17 slew misses of the first run lay on nets of weak drivers that
+detailed routing lengthened (routed parasitics, SS)::
+
+   place3837/A   361.3 ps   AND2x2 driving 6 loads over 126.6 um
+   frequency_gate ENA   341.9 ps   AO21x1 driving the clock gate 74.2 um away
+   place4348/A   338.3 ps   BUFx2 driving 3 loads over 127.7 um
+
+Repair now keeps a margin of 20% on slew and capacitance (SLEW_MARGIN and
+CAP_MARGIN), and the ECO stage repairs what is left on extracted
+parasitics. Each scan_out port is driven by a BUFx2 of its own from the
+chain's last QN (flow/scripts/scan_stitch.tcl), where seven had hung on the
+flop's net beside the logic it feeds.
+
+Setup lost at the capture counter
+---------------------------------
+
+Setup came out lower than in the first run. At global routing the flow
+ended at -24.0 ps (13 endpoints, clock-gate enables fed from the register
+block across the die), against +8.9 ps in the first run. On the routed
+database before the ECO, with extracted parasitics, two endpoints failed at
+SS, both in the capture counter::
+
+   u_capture.cap_count[14]$_SDFF_PP0_/D   -13.01 (VIOLATED)
+   u_capture.cap_count[13]$_SDFF_PP0_/D    -9.54 (VIOLATED)
+   u_capture.cap_count[12]$_SDFF_PP0_/D    19.24 (MET)
+
+The launching flop is clocked at 408.6 ps and the capturing one at
+353.5 ps, 55 ps of skew against the path. Both sit on leaves of the gated
+u_capture.count_clk that the tree builder made (clknet_1_1 and clknet_1_0),
+neither of them split by the hook, so the split does not explain it, and
+why setup fell from the first run is not yet known. The ECO stage repaired
+the two endpoints by Vt swap to +4.3 ps in its own timing, its target being
+the slack before the ECO, which was negative. The margin of the first run
+(+25.8 ps) is therefore given away, and this stays open.
+
+Hold
+----
+
+The tree step repaired 939 endpoints with 1,577 hold buffers and global
+routing added more at its own repair; the routed database holds 2,134 hold
+buffers, against 4,681 in the first run (runs/hold.rst). Hold at FF after
+routing and before the ECO was -2.7 ps on two endpoints (u_search.lower[8]
+and u_search.pos[0]), which the 10 ps margin did not cover. The ldpc_ready
+port flop now has a hold branch of its own (U2).
+
+ECO stage
+---------
+
+flow/scripts/eco.tcl ran on the routed database (5_3_fillcell.odb) as the
+eco stage of make. It extracts in a session of its own, because
+extract_parasitics in the repair session rewrote the routed wires of the
+database it read and the router then found violations on almost every net.
+On the extracted parasitics, in the flow's mode, it found 13 slew
+violations against the 256 ps that the 20% margin gives, 2 setup endpoints
+(-13.0 ps) and 2 hold endpoints (-2.7 ps). It added 12 cells and resized 3,
+and 30 nets changed their pins. Its record, from the run's log::
+
+   repair_design -slew_margin 20 -cap_margin 20
+   setup repaired up to 0.00 ps, hold up to 0.00 ps
+   cells added 12, resized 3, removed 0; nets with changed or moved pins 30
+
+Setup repair reached +4.3 ps and hold repair +0.8 ps before legalization.
+The incremental detailed route did not stay incremental: its first pass
+reran the whole die (1,509 violations, as in a full route), and a DRT-1231
+on net _02119_ restarted it once after that net's wires were destroyed.
+@ECO_END@
+
+Sign-off
+--------
+
+Because the ECO stage was still routing, the routed database before it was
+finished (fill, final report, GDS) in a copy of the build folder and signed
+off there with `signoff run signoff/smr.toml -j 8 --record`, final database
+given by -D final; the own checks ran on the same copy. This is not the
+make signoff of the issue's closing condition, which needs the ECO
+database::
+
+   SIGNOFF FAIL smr (not signed off): 25 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=====================  ===============================  ==========================================
+Class                  First full run                   Closure run, before the ECO
+=====================  ===============================  ==========================================
+rtl                    open: 400 of 5,024 differ        pass: 6,097 of 6,129 proved, 0 differences
+                                                        in 64 random runs
+drc                    open: 263 M6.W.2 markers         pass: 258 rules, no marker beyond the stock
+clocks                 open: 226.8 ps at TT, 112 pins   fail: 134.3 ps at TT on 13 pins; port skew
+                                                        71.9 ps at SS on 5 of 85 port registers
+electrical             open: 17 pins, worst 361.3 ps;   fail: 10 pins, worst 362.8 ps; every port
+                       7 scan_out ports unbuffered      buffered
+slack                  pass: +25.8 ps setup SS,         fail: -13.0 ps setup SS (2 endpoints),
+                       +6.3 ps hold FF                  -2.7 ps hold FF (2 endpoints)
+IR drop                0.82% (5.74 mV)                  0.91% (6.35 mV), M8 straps 0.544 um
+power                  54.6 mW                          54.0 mW (40.8 mW SRAM)
+placed cells           46,662, 6,439 um2                44,009, 6,264 um2
+hold buffers           4,681                            2,134
+excepted endpoints     16,264                           4,632
+=====================  ===============================  ==========================================
+
+Coverage (99.8% lines, 99.7% branches), mutants (29 of 30, 20 of 20),
+gatesim (24 of 24), equiv, crossings (10 of 10), routing (0 router
+violations), LVS, placement and the goals (22,968 fragment cycles, die
+30,471 um2) pass.
+
+Own checks on the same database (make own-checks with FLOW_WORK set to the
+copy): check-floorplan-final, scan-shift, reset-sim, loop-latency,
+stage-trace and handoff pass. vt-mix and fanout first failed because
+checks/db_checks.mk read the main build folder whatever FLOW_WORK said ("no
+database to read"); with that fixed they pass (SLVT 12.7% of 44,009 cells;
+worst pipeline net 24 loads), and so do their negative tests. The
+remaining negative tests are listed below. handoff now passes every arc
+within 5 ps, apb_pslverr included, since scan_out[7] has its own buffer.
+@NEGATIVES@

@@ -11,85 +11,85 @@ SS corner.
 
 ![Routed smr: upright SRAMs in facing pairs (grey), flops (blue), clock gates and clock buffers (orange), hold buffers (purple), other cells (green), pins (red)](runs/layout.png)
 
-The design is not signed off. It is routed to GDS, and the full sign-off
-run ends SIGNOFF OPEN: 24 checks pass, and rtl, drc, clocks and electrical
-stay open, each listed in signoff/pending with its figure and cause. The RTL
-is frozen.
+The design is not signed off. The closure run of commit 858591a is routed
+to GDS, and its sign-off, on the routed database before the ECO stage,
+ends SIGNOFF FAIL with 25 checks passing: rtl, drc, IR drop, LVS and the
+rest pass, and slack, clocks and electrical fail. Each open item is listed
+in signoff/pending with its figure and cause, and below.
 
 ## Targets and results
 
-Figures come from the first full run, `make signoff` in a clean checkout of
-commit e519d97 (runs/signoff.rst), unless the row says otherwise. The
-sign-off command was run again with `SIGNOFF_FLAGS=--record` on the same
-database after commit 6d68eed, which adds only the [[allow]] entries, the
-pending list and documents. Every figure that involves the SRAMs rests on
-their typical-only view and is an estimate.
+Figures come from the closure run (runs/closure.rst): the flow of commit
+858591a in one build folder, synthesis to detailed routing at 8 threads,
+then fill, final report and GDS on the routed database before the ECO
+stage, `signoff run --record` on that database and the own checks on it.
+Figures marked "first run" come from the first full run, `make signoff` in
+a clean checkout of commit e519d97 (runs/signoff.rst). Every figure that
+involves the SRAMs rests on their typical-only view and is an estimate.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Bit-exact against the reference model | every bench run | 12 of 12 runs pass on the RTL, and on the synthesized and final netlists | signoff bench (16 of 16), gatesim (24 of 24) |
-| Fragment cycles, full capture, 1,024 window | at most 24,000 | 22,968 | bench workload (bench_fragment_cycles) |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | setup +25.8 ps (func); +5.48 ns in shift at 100 MHz | signoff slack |
-| Hold at FF, 8 ps uncertainty | no negative slack | +6.3 ps (func and shift) | signoff slack |
+| Fragment cycles, full capture, 1,024 window | at most 24,000 | 22,968 | signoff goals (bench workload) |
+| Decision capacity | D0 and D1 never overrun | detection stops at 20,992 decisions with LIMIT set; 23,427 cycles at LOOP_FREQ -2^23 | bench satbm (decision_limit) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | setup -13.0 ps on 2 endpoints before the ECO stage (open); first run +25.8 ps | signoff slack |
+| Hold at FF, 8 ps uncertainty | no negative slack | -2.7 ps on 2 endpoints before the ECO stage (open); first run +6.3 ps | signoff slack |
 | APB clock | 200 MHz, asynchronous | met in every mode and corner | signoff slack, crossings (10 of 10) |
-| I/O budgets | 400 ps fe, 450 ps link, 2.5 ns APB | met, port skew 76 ps | signoff sdc, slack, clocks |
-| Timing loop latency | at most 14 cycles | 11 cycles | make loop-latency |
-| Fanout in the detection pipeline | at most 24 loads after routing | 24 (worst pipeline net) | make fanout on 6_final.odb |
-| SLVT share | at most 35% of cells | 11.5% of 46,662 cells | make vt-mix on 6_final.odb |
-| Static IR drop, SRAMs at 3 mW | at most 3% per rail | 0.82% (5.74 mV), fed from the M9 pins | signoff ir |
+| I/O budgets and port skew | 400 ps fe, 450 ps link, 2.5 ns APB, 50 ps port skew | budgets met; port skew 71.9 ps at SS on 5 of 85 core_clk port registers (open) | signoff sdc, slack, clocks |
+| Timing loop and stage latencies | at most 14 cycles, each stage as the model | 11 cycles; every stage register equal to the model's trace for EQ_TAPS 8 to 14 | make loop-latency, make stage-trace |
+| Fanout in the detection pipeline | at most 24 loads after routing | 24 (worst pipeline net) | make fanout |
+| SLVT share | at most 35% of cells | 12.7% of 44,009 cells | make vt-mix |
+| Static IR drop, SRAMs at 3 mW | at most 3% per rail | 0.91% (6.35 mV), fed from the M9 pins | signoff ir |
 | Layers | signals on M1 to M7, M8 and M9 power | pass | signoff routing, make check-floorplan-final |
-| Outline | 4:1 at 53% starting utilization | core 339.120 x 84.510 um (4.01:1, 53.2%), die 343.172 x 88.793 um | signoff placement figures |
-| Pin edges, macro orientation, keep-outs | per the plan | pass | make check-floorplan-final |
-| Scan | full scan, 8 chains, chain 7 on apb_clk | 8 chains (7 x 795 + 131), 5,696 flops, shift simulation exact | make scan-shift on 6_final.odb |
+| Outline | frozen at RTL freeze, die area at most 30,472 um2 | core 339.120 x 84.510 um (313 rows), die 343.172 x 88.793 um (30,471.3 um2) | signoff goals, make check-floorplan-final |
+| Pins, macro orientation, keep-outs | per the plan, fe and ldpc pins off the SRAMs | pass; fe and ldpc on M5 every 0.768 um between S3 and D0 | make check-floorplan-final |
+| Scan | full scan, 8 chains, chain 7 on apb_clk | 8 chains (4 x 795 + 3 x 796 on core_clk, 131 on apb_clk), 5,699 flops, shift simulation exact | make scan-shift |
 | Four-state reset | no control output unknown after reset | none | make reset-sim |
-| Placed cells | about 50,000 | 46,662 (no taps or fill), 6,439 um2 | signoff placement |
-| Power, workload at 1 GHz | reported | 54.6 mW, of which 40.8 mW in the SRAMs (their Liberty power and 3 mW each) | signoff power |
+| Placed cells | about 50,000 | 44,009 (no taps or fill), 6,264 um2, 2,134 of them hold buffers | signoff placement |
+| Power, workload at 1 GHz | reported | 54.0 mW, of which 40.8 mW in the SRAMs | signoff power |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.7% branches | signoff coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | signoff mutants |
-| DRC | no class beyond a stock block's | 263 M6.W.2 markers (open) | signoff drc |
-| Clock slew | 60 ps at TT | 226.8 ps on 112 of 5,696 pins (open) | signoff clocks |
-| Slew and port buffers | Liberty limits, a buffer at every port | 17 pins over 320 ps; 7 scan_out ports unbuffered (open) | signoff electrical |
-| RTL against the final netlist | proved or matched | 400 of 5,024 registers differ (open) | signoff rtl |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 passed, rtl, drc, clocks and electrical open | make signoff at 6d68eed on the same database |
+| DRC | no class beyond a stock block's | pass (258 rules) | signoff drc |
+| Clock slew | 60 ps at TT | 134.3 ps on 13 of 5,699 pins (open); first run 226.8 ps on 112 | signoff clocks |
+| Slew and port buffers | Liberty limits, a buffer at every port | 10 pins over 320 ps, worst 362.8 ps, before the ECO stage (open); every port buffered | signoff electrical |
+| RTL against the final netlist | proved or matched | pass: 6,097 of 6,129 registers proved, 0 differences in 64 random runs | signoff rtl |
+| Hand-off views | read back, Liberty within 5 ps of the block | pass at SS and FF | make handoff |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL before the ECO stage: 25 passed, slack, clocks and electrical failed | signoff run on the closure run's database |
 
-Own checks on the final database of that run: `make own-checks` runs
-check-floorplan-final, scan-shift, reset-sim, loop-latency, vt-mix and
-fanout, and the negative test of each, which passes only where its check
-fails on a bad input.
+## RTL
 
-## RTL freeze
-
-The RTL is frozen at commit 3e51742, the last commit that changes rtl/.
-Its synthesized netlist has 40,808 standard cells of 5,411.2 um2 (LEF
-footprints; 5,211.4 um2 by Liberty area) and seven SRAMs of 9,831.4 um2,
-15,242.6 um2 in all. At 4:1 and 53% starting utilization of the core this
-gives a core of 339.120 x 84.510 um (28,659.0 um2, 313 rows) and a die of
-343.172 x 88.793 um (30,471.3 um2). Later RTL changes need a reason from a
-report, a review finding or a failing test.
+The RTL was frozen at commit 3e51742 and changed once after freeze, at
+commit 0f95a43: with LOOP_FREQ at its negative limit and a long capture the
+decision write address wrapped and overwrote the decisions nearest the
+mark, so detection now stops at 20,992 decisions and sets DECISIONS bit 16
+(LIMIT). The outline did not move. It is given to the flow as explicit
+areas: core 339.120 x 84.510 um (28,659.0 um2, 313 rows), die 343.172 x
+88.793 um (30,471.3 um2, limit 30,472 um2). The closure netlist has 5,699
+flops and 15,049.4 um2 with the SRAMs, 53.2% of the core.
 
 ## Open items
 
-- Sign-off misses, each in signoff/pending: M6 width at the grid's via
-  stacks (drc), clock slew at far leaf sinks (clocks), 17 slew misses after
-  detailed routing and the unbuffered scan_out ports (electrical), and the
-  register correspondence between the RTL and the final netlist (rtl).
-  runs/signoff.rst gives each cause and the next fix.
-- The clock tree is the tree builder's, rooted in the middle of the band,
-  not the trunk of the plan. Hold repair adds about 4,000 buffers, most on
-  scan paths between gated branches (runs/clock_tree.rst).
-- Review of the upright floorplan (doc/design_review.rst, U1 to U6): the
-  fe and ldpc pins are packed over D0 (U5), and hold buffers sit on the
-  ldpc_ready setup path (U2).
-- The outline is still derived by the flow from CORE_UTILIZATION; it is not
-  yet fixed as explicit core and die areas.
+- The ECO stage (flow/scripts/eco.tcl) repairs the setup, hold and slew
+  misses above on extracted parasitics, but its incremental route reroutes
+  the whole die, and its database was not signed off in this run
+  (runs/closure.rst). Until it is, slack and electrical stay open in
+  signoff/pending.
+- Setup at SS fell from the first run's +25.8 ps, at the capture counter
+  (u_capture.cap_count) with 55 ps of skew between two leaves of one gated
+  clock. The cause is not yet known.
+- Clock slew at TT on two leaf nets that the leaf split leaves alone, and
+  port skew at five capture port flops that hang on a split leaf
+  (runs/clock_tree.rst).
+- The tree is the builder's, rooted in the middle of the band, not the
+  plan's trunk; the register spread at SS is 109 ps after the tree.
+- The reset exceptions of the shift mode stay, because the flow does not
+  repair hold on the test-mode reset paths (runs/exceptions.rst).
 - One mutant survives (a constant bit in u_equalizer.pair_carry); it changes
   no output, as tb/README.rst shows.
-- With LOOP_FREQ at its negative limit and a long capture, the decision
-  count could pass the 32,768 words of D0 and D1 and the 24,000-cycle
-  budget. The specification does not yet say what the block does then.
-- `make handoff` writes the hand-off views (GDS, abstract LEF, Liberty at SS
-  and FF, netlist, SPEF, SDC). It was run by hand on the first full run's
-  database only; the views are not yet compared by `signoff run` ([[rebuilt]]).
+- No view is compared by `signoff run` ([[rebuilt]] lists none); the
+  hand-off views are built by make handoff and never committed.
+- Placed cells are 44,009, below the plan's 50,000, mostly because hold
+  repair now adds 2,134 buffers where it added 4,681.
 
 ## Documents
 
@@ -118,13 +118,14 @@ checkout; `make` rebuilds every result from committed files.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the reset and loop-latency checks with their negative tests, the flow through placement, and on the placed database the floorplan and scan check, the Vt mix, fanout and scan shift checks (with negatives for the first three) and `signoff run --early` |
+| `make test` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the reset, loop-latency and stage-trace checks with their negative tests, the flow through placement, and on the placed database the floorplan and scan check, the Vt mix, fanout and scan shift checks (with negatives for the first three) and `signoff run --early` |
 | `make signoff` | the flow from this checkout to GDS, the full `signoff run`, and every own check with its negative test on the final database |
-| `make handoff` | GDS, abstract LEF, Liberty at SS and FF (one corner a session, ideal input drive), netlist, SPEF and SDC of the final database, in build/handoff |
+| `make handoff` | GDS, abstract LEF, Liberty at SS and FF (one corner a session), netlist, SPEF and the SDC of each mode, in build/handoff, each read back and the Liberty's port timing compared with the block's; it runs among the own checks of make signoff |
 | `make bench` | the twelve testbench runs in Verilator, outside sign-off |
 | `make cases`, `make tables` | regenerate tests/cases and rtl/smr_tables_pkg.sv from the model |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages (ORFS with the project's hooks); a stage whose inputs have the recorded content is kept whatever the files' dates (flow/stage_stamps.py) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | the flow stages (ORFS with the project's hooks, and the ECO stage on the routed database); a stage whose inputs have the recorded content is kept whatever the files' dates (flow/stage_stamps.py) |
+| `make clock-report`, `clock-report-final` | insertion, spread, SRAM offsets and clock slew at SS, TT and FF after the tree and on the final database |
 | `make placed-timing`, `make cts-timing` | OpenSTA on the placed database (SS) and after the clock tree (SS and FF) |
 | `make check-floorplan`, `check-floorplan-final` | hold the placed or final design to the floorplan and scan targets |
-| `make scan-shift`, `reset-sim`, `loop-latency`, `vt-mix`, `fanout` | the own checks (checks/); each has a `test-` target that passes only where the check fails on a bad input |
+| `make scan-shift`, `reset-sim`, `loop-latency`, `stage-trace`, `vt-mix`, `fanout` | the own checks (checks/); each has a `test-` target that passes only where the check fails on a bad input |
 | `make macro-access` | routes the SRAM nets alone on the placed design |
