@@ -140,10 +140,23 @@ and 30 nets changed their pins. Its record, from the run's log::
    cells added 12, resized 3, removed 0; nets with changed or moved pins 30
 
 Setup repair reached +4.3 ps and hold repair +0.8 ps before legalization.
-The incremental detailed route did not stay incremental: its first pass
-reran the whole die (1,509 violations, as in a full route), and a DRT-1231
-on net _02119_ restarted it once after that net's wires were destroyed.
-@ECO_END@
+The incremental detailed route did not stay incremental. Its first pass
+reran the whole die, with hundreds of violations as in a full route, and in
+the second optimization pass the router stopped on a pin without an access
+point::
+
+   [ERROR DRT-1231] Pin u_equalizer.coefficient\[7\].value\[5\]$_SDFF_PP0_/SI does not have access point
+   eco: DRT-1231 on _02119_: wires destroyed, routed again
+   [ERROR DRT-1231] Pin u_reverse_reader.upper_word\[97\]$_DFF_P_/SE does not have access point
+   eco: DRT-1231 on net5670: wires destroyed, routed again
+
+Each retry began the whole route again. After 100 minutes, in its third
+route, the stage was stopped by hand so that the routed database could be
+signed off within the session. The ECO stage has therefore not yet produced
+a database, its record has no after figures, and its own fail-on-violation
+ending is untested. Next: keep the unchanged nets' routing in the router
+(guides of the first route, or only the changed nets routed), and take the
+nets that DRT-1231 names out before the first pass rather than after it.
 
 Sign-off
 --------
@@ -186,7 +199,11 @@ copy): check-floorplan-final, scan-shift, reset-sim, loop-latency,
 stage-trace and handoff pass. vt-mix and fanout first failed because
 checks/db_checks.mk read the main build folder whatever FLOW_WORK said ("no
 database to read"); with that fixed they pass (SLVT 12.7% of 44,009 cells;
-worst pipeline net 24 loads), and so do their negative tests. The
-remaining negative tests are listed below. handoff now passes every arc
-within 5 ps, apb_pslverr included, since scan_out[7] has its own buffer.
-@NEGATIVES@
+worst pipeline net 24 loads), and so do their negative tests. handoff
+passes every arc within 5 ps, apb_pslverr included, since scan_out[7] now
+has its own buffer. Of the negative tests, test-check-floorplan,
+test-reset-sim, test-loop-latency, test-stage-trace, test-vt-mix and
+test-fanout pass. test-scan-shift failed once: it expected a swapped scan
+input to show after the other chain's length, which held only while every
+core chain had 795 flops. With chains of 795 and 796 the input shows after
+the length of the chain it now feeds; with that expectation it passes.

@@ -36,8 +36,9 @@ ODB=$work/netlist.odb WORK=$work/netlist_write openroad -exit -no_init -threads 
 checks/scan_shift/run.sh $work/intact.odb $work/netlist $work/netlist_write/smr.v > $work/netlist.log 2>&1
 status=$?
 [ $status -ne 0 ] || fail "the check passed a netlist with swapped scan inputs ($work/netlist.log)"
-expect $work/netlist.log "^chain 2: FAIL.*matches scan_in\[5\] after $(length 5) cycles"
-expect $work/netlist.log "^chain 5: FAIL.*matches scan_in\[2\] after $(length 2) cycles"
+# scan_in[5] now feeds chain 2's flops, so it shows at scan_out[2] after chain 2's length
+expect $work/netlist.log "^chain 2: FAIL.*matches scan_in\[5\] after $(length 2) cycles"
+expect $work/netlist.log "^chain 5: FAIL.*matches scan_in\[2\] after $(length 5) cycles"
 expect $work/netlist.log "^chain 3: FAIL.*matches scan_in\[3\] after $(($(length 3) - 1)) cycles"
 expect $work/netlist.log "^SCAN SHIFT FAIL"
 [ $(grep -c "^chain [0-9]: PASS" $work/netlist.log) -eq 5 ] || fail "other chains failed too ($work/netlist.log)"
