@@ -7,11 +7,13 @@ a strip between the read-channel front end (north) and the LDPC decoder
 (south). The ports and registers are specified in the interface document
 (doc/interface.rst), and the floorplan in doc/floorplan.rst.
 
-The figures below come from the first full run (commit e519d97, sign-off
-rerun at 6d68eed) and from the hand-off views written from its database
+The pin table comes from the closure run (commit 858591a, runs/closure.rst),
+and the other figures from the first full run (commit e519d97, sign-off
+rerun at 6d68eed) and the hand-off views written from its database
 (runs/handoff.rst). Each table names its source, so that a later run renews
-the tables alone. That run ended SIGNOFF OPEN, so the block is not signed
-off (README.md).
+the tables alone. Neither run is signed off (README.md). On the closure
+run the static drop is 0.91% (6.35 mV) and the workload power 54.0 mW,
+and the hand-off comparison passes at SS and FF.
 
 Views
 -----
@@ -49,38 +51,43 @@ edge and on M5 at the north and south edges. The place is the pin's centre
 along its edge, from the block's lower left corner (y on the west edge, x on
 the others).
 
-Source: smr.lef, the abstract of the first full run's final database.
+Source: smr.lef of the closure run (commit 858591a, routed database before
+the ECO stage, runs/closure.rst). The fe and ldpc pins moved there from the
+first run, which had packed them at x = 183 to 187 um.
 
 ==============  =====  =====  =====  ====================
 Pins            Edge   Layer  Count  Place (um)
 ==============  =====  =====  =====  ====================
+apb_prdata      west   M4        32  44.748 to 79.596
 core_clk        west   M4         1  44.844
-scan_out        west   M4         8  47.628 to 56.076
-apb_prdata      west   M4        32  58.476 to 83.628
-apb_paddr       west   M4        12  58.572 to 87.948
-core_rst_n      west   M4         1  65.484
-test_mode       west   M4         1  65.964
-apb_rst_n       west   M4         1  66.540
-apb_irq         west   M4         1  66.636
-apb_penable     west   M4         1  67.788
-apb_pready      west   M4         1  67.980
-apb_pslverr     west   M4         1  68.172
-apb_psel        west   M4         1  69.132
-apb_pwrite      west   M4         1  70.188
-apb_pwdata      west   M4        32  70.572 to 87.756
-scan_en         west   M4         1  85.740
-apb_clk         west   M4         1  85.836
+scan_out        west   M4         8  46.476 to 56.556
+apb_paddr       west   M4        12  55.020 to 87.948
+apb_pwdata      west   M4        32  56.652 to 87.756
+apb_pwrite      west   M4         1  73.356
+core_rst_n      west   M4         1  75.084
+apb_irq         west   M4         1  81.996
+test_mode       west   M4         1  82.188
+apb_pready      west   M4         1  82.284
+apb_rst_n       west   M4         1  82.572
+apb_psel        west   M4         1  83.244
+apb_pslverr     west   M4         1  84.204
+apb_penable     west   M4         1  84.396
+apb_clk         west   M4         1  84.588
+scan_en         west   M4         1  85.932
 scan_in         west   M4         8  86.892 to 87.564
-fe_sm1_miss     north  M5         1  156.588
-fe_sm2_found    north  M5         1  156.684
-fe_valid        north  M5         1  156.780
-fe_gate         north  M5         1  156.876
-fe_sample       north  M5        32  183.564 to 186.540
-ldpc_valid      south  M5         1  183.372
-ldpc_ready      south  M5         1  183.468
-ldpc_last       south  M5         1  183.564
-ldpc_data       south  M5        32  183.276 to 186.540
+fe_gate         north  M5         1  154.764
+fe_sample       north  M5        32  155.532 to 179.340
+fe_sm1_miss     north  M5         1  180.108
+fe_sm2_found    north  M5         1  180.876
+fe_valid        north  M5         1  181.644
+ldpc_data       south  M5        32  155.148 to 178.956
+ldpc_last       south  M5         1  179.724
+ldpc_ready      south  M5         1  180.492
+ldpc_valid      south  M5         1  181.260
 ==============  =====  =====  =====  ====================
+
+The fe and ldpc pins stand one every 0.768 um (16 M5 tracks), in the gap
+between S3 and D0 and clear of both SRAMs' halos.
 
 The abstract carries no antenna values. Every input drives a buffer inside
 the block.

@@ -121,7 +121,11 @@ routing added more at its own repair; the routed database holds 2,134 hold
 buffers, against 4,681 in the first run (runs/hold.rst). Hold at FF after
 routing and before the ECO was -2.7 ps on two endpoints (u_search.lower[8]
 and u_search.pos[0]), which the 10 ps margin did not cover. The ldpc_ready
-port flop now has a hold branch of its own (U2).
+port flop now has a hold branch of its own (U2). On the closure run's
+routed database the worst setup path from ldpc_ready, to the link's data
+register u_link.ldpc_data[7], has +90.3 ps at SS with extracted parasitics,
+where the first review found +19.0 ps after the tree with five hold buffers
+on the shared net.
 
 ECO stage
 ---------
