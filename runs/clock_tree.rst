@@ -136,6 +136,14 @@ SRAM offsets from the register mean at SS run from -49.4 ps (S1) to
 database gave an SS spread of 126.3 ps (336.2 / 383.9 / 462.6) and SRAMs
 from -40.6 to +24.0 ps.
 
+On the routed closure database, with extracted parasitics (signoff
+clocks), 13 of 5,699 register clock pins on two leaf nets stay over 60 ps
+at TT, the worst 134.3 ps, against 112 pins on 13 nets in the first run.
+Neither net is over the 40 um split threshold. Port skew at SS is 71.9 ps
+on 5 of 85 core_clk port registers: u_capture.sample_q[4] and [10] hang on
+a split leaf, one buffer later than the other port flops, and the limit is
+50 ps. Both stay open (signoff/pending).
+
 Open
 ----
 

@@ -90,6 +90,8 @@ flops and 15,049.4 um2 with the SRAMs, 53.2% of the core.
   hand-off views are built by make handoff and never committed.
 - Placed cells are 44,009, below the plan's 50,000, mostly because hold
   repair now adds 2,134 buffers where it added 4,681.
+- No `make signoff` from a clean checkout has run with the ECO stage, and
+  no release has been made.
 
 ## Documents
 
