@@ -86,8 +86,10 @@ detailed routing lengthened (routed parasitics, SS)::
    place4348/A   338.3 ps   BUFx2 driving 3 loads over 127.7 um
 
 Repair now keeps a margin of 20% on slew and capacitance (SLEW_MARGIN and
-CAP_MARGIN), and the ECO stage repairs what is left on extracted
-parasitics. Each scan_out port is driven by a BUFx2 of its own from the
+CAP_MARGIN), and the ECO stage is to repair what is left on extracted
+parasitics. With the margin, 10 pins still came out over the limit after
+detailed routing (worst 362.8 ps on place5687/A), and the ECO stage did not
+finish in this run (below). Each scan_out port is driven by a BUFx2 of its own from the
 chain's last QN (flow/scripts/scan_stitch.tcl), where seven had hung on the
 flop's net beside the logic it feeds.
 
