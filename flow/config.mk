@@ -76,5 +76,11 @@ export TNS_END_PERCENT = 100
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
+# eco stage, on extracted parasitics
+# The setup margin is the first full run's slack at SS. The eco reads the same extraction as sign-off,
+# so hold needs only a small margin.
+export ECO_SETUP_MARGIN = 25
+export ECO_HOLD_MARGIN = 2
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_report_pre.tcl

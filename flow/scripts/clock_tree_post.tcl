@@ -30,9 +30,12 @@ estimate_parasitics -placement
 
 # The builder stops splitting a clock net at 15 sinks whatever their spread, so a small gated group, a
 # leaf of the sparse ungated registers or a register hung on an upper level can lie 100 um from its
-# driver, which extraction put at up to 227 ps of slew where estimates read 68. Where a tree buffer and
-# its registers span over 40 um, the registers are split into groups within 20 x 20 um, each fed by a
-# buffer at its centre. Tree buffers and dummy loads on the net stay where they are.
+# driver, which extraction put at up to 227 ps of slew where estimates read 68. Where a leaf spans over
+# 40 um, or one of its registers lies over 20 um from the driver, the registers are split into groups
+# within 20 x 20 um. A leaf buffer gets a copy of itself on its own input net for each group, so that
+# no level is added after the tree was balanced, and keeps the group nearest to it. Registers on a
+# clock gate output, or hung on a tree buffer that also drives tree buffers and so a level above the
+# leaves, get a new buffer for each group instead. Tree buffers and dummy loads stay on the driver.
 proc leaf_groups {sinks} {
     set reach [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
     set groups {}
@@ -55,19 +58,54 @@ proc leaf_groups {sinks} {
     return $groups
 }
 
+proc group_centre {group} {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+        lassign $sink iterm x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+
+# centre the cell on a point in database units
+proc place_at {inst x y} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set split 0
+set moved 0
 foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} {
+    set name [$inst getName]
+    if {[string match clkbuf* $name]} {
+        set output [$inst findITerm Y]
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+        set output [$inst findITerm GCLK]
+    } else {
         continue
     }
-    set net [[$inst findITerm Y] getNet]
+    set net [$output getNet]
     set sinks {}
-    lassign [[$inst findITerm Y] getAvgXY] found low_x low_y
-    set high_x $low_x
-    set high_y $low_y
+    set held 0
+    lassign [$output getAvgXY] found driver_x driver_y
+    set low_x $driver_x
+    set low_y $driver_y
+    set high_x $driver_x
+    set high_y $driver_y
+    set farthest 0
     foreach iterm [$net getITerms] {
-        if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        if {$iterm eq $output} {
+            continue
+        }
+        set load [$iterm getInst]
+        if {![regexp {^(SDF|DFF)} [[$load getMaster] getName]]} {
+            if {![string match clkload* [$load getName]]} {
+                set held 1
+            }
             continue
         }
         lassign [$iterm getAvgXY] found x y
@@ -76,30 +114,89 @@ foreach inst [$block getInsts] {
         set low_y [expr {min($low_y, $y)}]
         set high_x [expr {max($high_x, $x)}]
         set high_y [expr {max($high_y, $y)}]
+        set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
     }
-    if {[llength $sinks] == 0 || ($high_x - $low_x + $high_y - $low_y) <= 40 * $dbu} {
+    if {[llength $sinks] == 0} {
         continue
     }
-    set index 0
-    foreach group [leaf_groups $sinks] {
-        set pins {}
-        set sum_x 0
-        set sum_y 0
-        foreach sink $group {
-            lassign $sink iterm x y
-            lappend pins [get_pins [[$iterm getInst] getName]/CLK]
-            incr sum_x $x
-            incr sum_y $y
+    set spread [expr {$high_x - $low_x + $high_y - $low_y > 40 * $dbu || $farthest > 20 * $dbu}]
+    if {$spread} {
+        set groups [leaf_groups $sinks]
+    } else {
+        set groups [list $sinks]
+    }
+
+    if {![string match clkbuf* $name] || $held} {
+        if {!$spread} {
+            continue
         }
-        set centre [list [expr {$sum_x / [llength $group] / double($dbu)}] [expr {$sum_y / [llength $group] / double($dbu)}]]
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location $centre \
-            -buffer_name [$inst getName]_split_$index -net_name [$net getName]_split_$index
+        # insert_buffer stops on estimates left stale by the copies and moves
+        estimate_parasitics -placement
+        set index 0
+        foreach group $groups {
+            set pins {}
+            foreach sink $group {
+                lappend pins [get_pins [[[lindex $sink 0] getInst] getName]/CLK]
+            }
+            lassign [group_centre $group] x y
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name ${name}_split_$index -net_name [$net getName]_split_$index
+            incr index
+        }
+        incr split
+        utl::info FLW 927 "clock tree: [llength $sinks] registers of [$net getName] split into $index groups"
+        continue
+    }
+
+    # Extraction read about three times the slew of placement estimates on leaves whose buffer sat far
+    # from its registers, so a leaf buffer over 10 um from their centroid is moved there.
+    if {[llength $groups] == 1} {
+        lassign [group_centre $sinks] x y
+        set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+        if {$distance > 10.0} {
+            place_at $inst $x $y
+            incr moved
+            utl::info FLW 929 [format "clock tree: %s moved %.1f um to its %d registers" $name $distance \
+                [llength $sinks]]
+        }
+        continue
+    }
+
+    set kept ""
+    foreach group $groups {
+        lassign [group_centre $group] x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$kept eq "" || $distance < $kept_distance} {
+            set kept $group
+            set kept_distance $distance
+        }
+    }
+    set input [[$inst findITerm A] getNet]
+    set index 0
+    foreach group $groups {
+        lassign [group_centre $group] x y
+        if {$group eq $kept} {
+            place_at $inst $x $y
+            continue
+        }
         incr index
+        set copy [odb::dbInst_create $block [$inst getMaster] ${name}_split_$index]
+        set copy_net [odb::dbNet_create $block [$net getName]_split_$index]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $input
+        [$copy findITerm Y] connect $copy_net
+        foreach sink $group {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        place_at $copy $x $y
     }
     incr split
-    utl::info FLW 927 "clock tree: [llength $sinks] registers of [$net getName] split into $index groups"
+    utl::info FLW 927 "clock tree: [llength $sinks] registers of [$net getName] split into [llength $groups] groups"
 }
-utl::info FLW 928 "clock tree: $split leaf nets over 40 um split"
+utl::info FLW 928 "clock tree: $split leaf nets split, $moved leaf buffers moved"
 detailed_placement
 estimate_parasitics -placement
 

@@ -150,6 +150,225 @@ source $::env(SMR_SDC)
 set_propagated_clock [all_clocks]
 set before [figures]
 
+# Vt swaps
+# A cell of one function and size has the same outline and pins in all three Vt, so a swap needs no
+# placement or routing change. The routed database is repaired this way first, and only what is left
+# goes to buffering and an incremental route.
+set vt_speed {R L SL}
+set vt_swaps {}
+
+proc vt_cell {instance vt} {
+    set master [get_property $instance ref_name]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base]} {
+        return ""
+    }
+    set cells [get_lib_cells -quiet */$base$vt]
+    if {[llength $cells] == 0} {
+        return ""
+    }
+    return [lindex $cells 0]
+}
+
+proc cell_vt {instance} {
+    regexp {_(R|L|SL)$} [get_property $instance ref_name] -> vt
+    return $vt
+}
+
+proc swap_vt {instance vt} {
+    global vt_swaps
+    set cell [vt_cell $instance $vt]
+    if {$cell eq "" || [cell_vt $instance] eq $vt} {
+        return 0
+    }
+    set name [get_full_name $instance]
+    if {![dict exists $vt_swaps $name]} {
+        dict set vt_swaps $name [list $instance [get_property $instance ref_name]]
+    }
+    replace_cell $instance $cell
+    return 1
+}
+
+proc step_vt {instance direction} {
+    set index [expr {[lsearch $::vt_speed [cell_vt $instance]] + $direction}]
+    if {$index < 0 || $index >= [llength $::vt_speed]} {
+        return 0
+    }
+    return [swap_vt $instance [lindex $::vt_speed $index]]
+}
+
+# cells that drive the data part of a path, from the endpoint back to the launch register
+proc path_cells {path_end} {
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+        if {[get_property $pin is_clock]} {
+            break
+        }
+        if {[get_property $pin direction] eq "output"} {
+            set instance [get_cells -of_objects $pin]
+            if {![[sta::sta_to_db_inst $instance] isBlock]} {
+                lappend cells $instance
+            }
+        }
+    }
+    return $cells
+}
+
+proc endpoint_slack {pin corner side} {
+    set paths [find_timing_paths -to $pin -path_delay $side -scenes $corner -group_path_count 1 \
+        -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+        return 1e30
+    }
+    return [sta::time_sta_ui [[lindex $paths 0] slack]]
+}
+
+proc through_slack {instance corner side} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects $instance -filter "direction == output"] {
+        foreach path [find_timing_paths -through $pin -path_delay $side -scenes $corner -group_path_count 1] {
+            set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+        }
+    }
+    return $worst
+}
+
+# Timing paths are stale once a cell is swapped, so endpoints are kept by name.
+proc pin_named {name} {
+    set pattern [string map {[ {\[} ] {\]}} $name]
+    set pin [get_pins -quiet $pattern]
+    if {[llength $pin] == 0} {
+        set pin [get_ports $pattern]
+    }
+    return $pin
+}
+
+proc endpoint_names {corner side slack_max} {
+    return [lmap path_end [endpoints $corner $side $slack_max] {get_full_name [$path_end pin]}]
+}
+
+proc slew_violators {corner} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -scenes $corner -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+set slow_corner [lindex $::env(CORNERS) 0]
+set fast_corner [lindex $::env(CORNERS) end]
+set setup_target $::env(ECO_SETUP_MARGIN)
+set hold_target $::env(ECO_HOLD_MARGIN)
+
+# slew: the driver of each net over the limit goes to the fastest Vt
+foreach corner $::env(CORNERS) {
+    foreach name [slew_violators $corner] {
+        set pin [pin_named $name]
+        set net [get_nets -of_objects $pin]
+        foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+            swap_vt [get_cells -of_objects $driver] SL
+        }
+    }
+}
+note "slew: [dict size $vt_swaps] drivers moved to SLVT"
+
+# setup: the cells of each path short of the margin go one Vt faster, the most delay first, until the
+# endpoint has its margin
+set setup_swaps 0
+foreach name [endpoint_names $slow_corner max $setup_target] {
+    set endpoint [pin_named $name]
+    for {set round 0} {$round < 40} {incr round} {
+        set current [lindex [find_timing_paths -to $endpoint -path_delay max -scenes $slow_corner \
+            -group_path_count 1 -endpoint_path_count 1] 0]
+        if {$current eq "" || [sta::time_sta_ui [$current slack]] >= $setup_target} {
+            break
+        }
+        set swapped 0
+        foreach vt {R L} {
+            foreach instance [path_cells $current] {
+                if {[cell_vt $instance] eq $vt && [step_vt $instance 1]} {
+                    incr setup_swaps
+                    set swapped 1
+                    break
+                }
+            }
+            if {$swapped} {
+                break
+            }
+        }
+        if {!$swapped} {
+            break
+        }
+    }
+}
+note "setup: $setup_swaps Vt steps toward SLVT for a margin of $setup_target ps at $slow_corner"
+
+# hold: cells of each short path, the launch register first, go one Vt slower where their setup keeps its
+# margin
+set hold_swaps 0
+foreach name [endpoint_names $fast_corner min $hold_target] {
+    set endpoint [pin_named $name]
+    set cells [lreverse [path_cells [lindex [find_timing_paths -to $endpoint -path_delay min \
+        -scenes $fast_corner -group_path_count 1 -endpoint_path_count 1] 0]]]
+    foreach instance $cells {
+        while {[endpoint_slack $endpoint $fast_corner min] < $hold_target} {
+            set before_setup [through_slack $instance $slow_corner max]
+            set master [get_property $instance ref_name]
+            if {![step_vt $instance -1]} {
+                break
+            }
+            set after_setup [through_slack $instance $slow_corner max]
+            if {$after_setup < $setup_target && $after_setup < $before_setup} {
+                replace_cell $instance [lindex [get_lib_cells */$master] 0]
+                break
+            }
+            incr hold_swaps
+        }
+    }
+}
+note "hold: $hold_swaps Vt steps toward RVT for a margin of $hold_target ps at $fast_corner"
+set swapped {}
+dict for {name swap} $vt_swaps {
+    lassign $swap instance master
+    set now [get_property $instance ref_name]
+    if {$now ne $master} {
+        lappend swapped [list $name $master $now]
+    }
+}
+set vt_figures [figures]
+figure_table $before $vt_figures
+note "cells moved to another Vt: [llength $swapped]"
+foreach swap $swapped {
+    note "  vt [join $swap { }]"
+}
+
+proc misses {found} {
+    set count 0
+    dict for {corner checks} $found {
+        dict for {check figure} $checks {
+            lassign $figure value over
+            incr count $over
+        }
+    }
+    return $count
+}
+
+# Where the swaps leave nothing over a limit, the database keeps its placement and wires.
+if {[misses $vt_figures] == 0} {
+    note "no miss left after the Vt swaps: placement and routing kept"
+    write_db $::env(ECO_OUT)
+    note [format "run time %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
+    close $record
+    exit
+}
+note "[misses $vt_figures] misses left after the Vt swaps: buffering and incremental route"
+set before $vt_figures
+
+
 # repair
 remove_fillers
 lassign [netlist_state] nets_before cells_before
