@@ -81,6 +81,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # so hold needs only a small margin.
 export ECO_SETUP_MARGIN = 25
 export ECO_HOLD_MARGIN = 2
+export ECO_ROUTE = 0
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_report_pre.tcl

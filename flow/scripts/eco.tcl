@@ -357,17 +357,25 @@ proc misses {found} {
     return $count
 }
 
-# Where the swaps leave nothing over a limit, the database keeps its placement and wires.
-if {[misses $vt_figures] == 0} {
-    note "no miss left after the Vt swaps: placement and routing kept"
+# Where the swaps leave nothing over a limit, or where buffering is not enabled, the database keeps its
+# placement and wires. Read back from the routed database, the unchanged nets showed 830 metal spacing
+# violations on M1 and M2 to the router (no cell changed, before any repair), and a route of ten new
+# cells did not converge in 100 minutes, so buffering stays off unless ECO_ROUTE is 1.
+set left [misses $vt_figures]
+if {$left == 0 || $::env(ECO_ROUTE) != 1} {
+    if {$left == 0} {
+        note "no miss left after the Vt swaps: placement and routing kept"
+    } else {
+        note "$left misses left after the Vt swaps, not buffered (ECO_ROUTE is $::env(ECO_ROUTE)):\
+            placement and routing kept"
+    }
     write_db $::env(ECO_OUT)
     note [format "run time %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
     close $record
     exit
 }
-note "[misses $vt_figures] misses left after the Vt swaps: buffering and incremental route"
+note "$left misses left after the Vt swaps: buffering and incremental route"
 set before $vt_figures
-
 
 # repair
 remove_fillers
