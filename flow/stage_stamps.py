@@ -20,7 +20,7 @@ STAGES = [
     ("cts", ["flow/scripts/clock_tree_pre.tcl", "flow/scripts/clock_tree_post.tcl",
              "flow/scripts/clock_arrivals.tcl"]),
     ("route", []),
-    ("eco", ["flow/scripts/eco.tcl"]),
+    ("eco", ["flow/scripts/eco.tcl", "flow/eco.mk"]),
     ("finish", ["flow/scripts/final_report_pre.tcl"]),
 ]
 

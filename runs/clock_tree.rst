@@ -144,6 +144,44 @@ on 5 of 85 core_clk port registers: u_capture.sample_q[4] and [10] hang on
 a split leaf, one buffer later than the other port flops, and the limit is
 50 ps. Both stay open (signoff/pending).
 
+Splitting without a level
+-------------------------
+
+Reading the routed closure database with extracted parasitics showed what
+the split did to the port registers. Every split leaf had gained a BUFx4
+after its leaf buffer, about 35 ps at SS, once the builder had balanced the
+tree. Port registers on split leaves (u_capture.sample_q[4] and [10],
+u_link.ldpc_valid, ldpc_last, ready_registered and most of u_search.mark)
+were clocked at 442 to 477 ps, those on unsplit leaves at about 403 ps.
+
+The hook now gives each group a copy of the leaf buffer, of the same
+master, on the leaf buffer's own input net, so that no level is added. The
+original keeps the nearest group and moves to its centre. A leaf is also
+split where one register lies over 20 um from the driver, which takes the
+4-register leaf of u_branch_metric.g_target[3].target_clk (one register
+25.2 um from the buffer, 134.3 ps of routed slew at TT). A leaf buffer more
+than 10 um from the centroid of its registers is moved there, which takes
+the u_timing_loop.config_clk leaf (29.7 um). Registers on a clock gate
+output, or on a tree buffer that also drives tree buffers, still get an
+inserted buffer for each group.
+
+The clock tree stage alone was run on the closure run's placement with
+this hook, at 4 threads (make clock-report, placement estimates, ps)::
+
+   corner  closure min / mean / max   spread   this hook min / mean / max   spread
+   SS      358.6 / 409.4 / 468.0      109.4    370.0 / 407.9 / 451.7        81.7
+   TT      268.8 / 306.3 / 348.6       79.8    277.8 / 305.1 / 338.2        60.4
+   FF      217.9 / 247.3 / 279.9       62.1    225.2 / 246.3 / 273.0        47.8
+
+The 97 port and status registers above spread over 14.1 ps at SS (419.3 to
+433.4 ps), against 42.5 ps before. The hook split 60 leaf nets (58 with
+copies) and moved 37 leaf buffers, by 10.3 to 53.1 um. No leaf was left
+with its buffer over 9.6 um from its registers' centroid, and the widest
+leaf spans 31.3 um. Hold repair at the tree inserted 1,507 buffers
+(closure run: 1,577). These are placement estimates on a tree that was not
+routed. The routed figures are those of the release run
+(runs/release.rst).
+
 Open
 ----
 

@@ -86,12 +86,35 @@ detailed routing lengthened (routed parasitics, SS)::
    place4348/A   338.3 ps   BUFx2 driving 3 loads over 127.7 um
 
 Repair now keeps a margin of 20% on slew and capacitance (SLEW_MARGIN and
-CAP_MARGIN), and the ECO stage is to repair what is left on extracted
-parasitics. With the margin, 10 pins still came out over the limit after
-detailed routing (worst 362.8 ps on place5687/A), and the ECO stage did not
-finish in this run (below). Each scan_out port is driven by a BUFx2 of its own from the
-chain's last QN (flow/scripts/scan_stitch.tcl), where seven had hung on the
-flop's net beside the logic it feeds.
+CAP_MARGIN). With the margin, 10 pins still came out over the limit after
+detailed routing (worst 362.8 ps on place5687/A). Each scan_out port is
+driven by a BUFx2 of its own from the chain's last QN
+(flow/scripts/scan_stitch.tcl), where seven had hung on the flop's net
+beside the logic it feeds.
+
+The nets did not grow in detailed routing. The flow's own report at the end
+of global routing already had all 10 pins over the limit. In a replay of the stage at 4
+threads, repair had seen two of the three nets at 225 and 203 ps and left
+them alone. Each crosses S3 (x = 134.1 to
+150.9 um, the full core height) with its driver on one side and some loads
+on the other, and the incremental global routes that follow timing and
+antenna repair detoured them to 2.4 to 3.6 times their half-perimeter.
+Detailed routing then followed those routes within 7%, and extraction read
+them within 11% of the global-route estimate::
+
+   net       pins  HPWL    global route  routed    GRT slew  extracted
+   net5718   16    50.2    177.8 um      170.2 um  339.9 ps  362.8 ps
+   _18412_    3    33.0    119.7 um      111.4 um  372.0 ps  332.7 ps
+   _02457_    7    36.5    116.8 um      108.4 um  323.4 ps  321.2 ps
+
+A larger slew margin would not reach them, since nothing repairs slew after
+the last incremental route. A hook that repaired slew once more on the last
+global route was tried on the release run's tree (4 threads, global route
+stage only). It cleared 16 of the 17 pins that the stage left over the
+limit, but its own reroute took setup to -63.5 ps, and timing repair with
+a second reroute left -44.3 ps and three new slew pins at up to 367.6 ps.
+It was not kept. Keeping connected cells on one side of S3, or more M6
+capacity over the SRAMs, remains to be tried.
 
 Setup lost at the capture counter
 ---------------------------------
@@ -107,13 +130,19 @@ SS, both in the capture counter::
    u_capture.cap_count[12]$_SDFF_PP0_/D    19.24 (MET)
 
 The launching flop is clocked at 408.6 ps and the capturing one at
-353.5 ps, 55 ps of skew against the path. Both sit on leaves of the gated
-u_capture.count_clk that the tree builder made (clknet_1_1 and clknet_1_0),
-neither of them split by the hook, so the split does not explain it, and
-why setup fell from the first run is not yet known. The ECO stage repaired
-the two endpoints by Vt swap to +4.3 ps in its own timing, its target being
-the slack before the ECO, which was negative. The margin of the first run
-(+25.8 ps) is therefore given away, and this stays open.
+353.5 ps, but 46.4 ps of that is the common path's reconvergence
+pessimism, which OpenSTA gives back, so the skew against the path is
+8.7 ps. An earlier reading of this record took the 55 ps difference for
+skew. The cause is the data path itself, 950 ps of it, with a BUFx2
+driving nine loads (123.6 ps of slew) into an RVT NAND2x2 (118.4 ps) and an
+RVT AND5x1 (101.1 ps)::
+
+   place5078/Y   (BUFx2_ASAP7_75t_L)    123.60 slew   62.90 delay
+   _51645_/Y     (NAND2x2_ASAP7_75t_R)  150.75 slew  118.44 delay
+   _54350_/Y     (AND5x1_ASAP7_75t_R)   113.70 slew  101.11 delay
+
+Why placement and routing left this path slower than in the first run was
+not found. The ECO stage now repairs it by Vt swap (below).
 
 Hold
 ----
@@ -132,37 +161,57 @@ on the shared net.
 ECO stage
 ---------
 
-flow/scripts/eco.tcl ran on the routed database (5_3_fillcell.odb) as the
+flow/scripts/eco.tcl runs on the routed database (5_3_fillcell.odb) as the
 eco stage of make. It extracts in a session of its own, because
 extract_parasitics in the repair session rewrote the routed wires of the
-database it read and the router then found violations on almost every net.
-On the extracted parasitics, in the flow's mode, it found 13 slew
-violations against the 256 ps that the 20% margin gives, 2 setup endpoints
-(-13.0 ps) and 2 hold endpoints (-2.7 ps). It added 12 cells and resized 3,
-and 30 nets changed their pins. Its record, from the run's log::
+database it read. Its first version repaired by buffering and sizing
+(12 cells added, 3 resized, 30 nets changed) and then routed again. That
+route did not stay incremental. Its first pass reran the whole die with
+hundreds of violations, and twice the router stopped on a pin without an
+access point (DRT-1231) on nets that were never touched. It was stopped
+after 100 minutes.
 
-   repair_design -slew_margin 20 -cap_margin 20
-   setup repaired up to 0.00 ps, hold up to 0.00 ps
-   cells added 12, resized 3, removed 0; nets with changed or moved pins 30
+The cause lies in the routed database as the router reads it back, not in
+the repair. Read back with no cell changed, fill removed and an
+incremental global route, the router's first pass found 830 metal spacing
+violations (446 on M1, 382 on M2, 2 on M3) in 19.9 minutes at 8 threads,
+on a database that it had finished with none and that passes signoff's drc
+and routing. Every one of them, on two slices of the die routed alone
+(56 and 189 violations), lay on a clock net that the tree builder had
+given a non-default rule of double spacing (251 nets, 119 rules), at the
+pins of its BUFx12 buffers and clock gates. The pin vias and stubs of the
+first route are marked as tapers there and keep the default 18 nm
+spacing, but read back they are judged against the rule's 36 nm::
 
-Setup repair reached +4.3 ps and hold repair +0.8 ps before legalization.
-The incremental detailed route did not stay incremental. Its first pass
-reran the whole die, with hundreds of violations as in a full route, and in
-the second optimization pass the router stopped on a pin without an access
-point::
+   Metal Spacing  srcs: net:clknet_0_u_timing_loop.loop_clk net:VSS  bbox = (153.7920, 61.5690) - (153.8280, 61.5870) on Layer M1
+   Metal Spacing  srcs: net:u_capture.g_lane\[1\].lane_clk net:VSS  bbox = (159.1150, 55.6290) - (159.1520, 55.6560) on Layer M2
 
-   [ERROR DRT-1231] Pin u_equalizer.coefficient\[7\].value\[5\]$_SDFF_PP0_/SI does not have access point
-   eco: DRT-1231 on _02119_: wires destroyed, routed again
-   [ERROR DRT-1231] Pin u_reverse_reader.upper_word\[97\]$_DFF_P_/SE does not have access point
-   eco: DRT-1231 on net5670: wires destroyed, routed again
+With the rules taken off before the route, both slices routed with no
+violation. The ECO script now takes them off for its route and puts them
+back after it. A buffering ECO with this change, on the closure database
+at 3 threads, had 140 violations after its first pass, against 883 before;
+whether it converges, and how long it takes, is in runs/release.rst.
 
-Each retry began the whole route again. After 100 minutes, in its third
-route, the stage was stopped by hand so that the routed database could be
-signed off within the session. The ECO stage has therefore not yet produced
-a database, its record has no after figures, and its own fail-on-violation
-ending is untested. Next: keep the unchanged nets' routing in the router
-(guides of the first route, or only the changed nets routed), and take the
-nets that DRT-1231 names out before the first pass rather than after it.
+The stage now repairs by Vt swap alone. A cell of one function and size
+has the same outline and pins in RVT, LVT and SLVT (the LEF macros differ
+only in their implant layers), so a swap needs no placement or routing
+change. The driver of each net over the slew limit goes to SLVT. The cells
+of each setup path under 25 ps at SS go one Vt faster, RVT cells first,
+one at a time until the endpoint has its margin. The cells of each hold path under 2 ps at FF go one Vt
+slower, the launch register first, wherever setup through them keeps its
+margin. Buffering with an incremental route is kept behind ECO_ROUTE = 1
+and is off. On the closure run's routed database (eco.tcl of 61d123e,
+from its record)::
+
+   corner check                before  count      after  count
+   slow   max_slew             362.81     10     328.03      3
+   slow   setup                -13.01      2      32.50      0
+   fast   hold                  -2.71      2       0.82      0
+   cells moved to another Vt: 10
+   3 misses left after the Vt swaps, not buffered (ECO_ROUTE is 0)
+
+The three pins left are loads of one net (net5718), whose BUFx2 drives 16
+loads and is already SLVT. The stage took 4 minutes.
 
 Sign-off
 --------

@@ -73,7 +73,7 @@ proc check_report {corner check} {
 proc endpoints {corner side {slack_max ""}} {
     set arguments [list -path_delay $side -scenes $corner -group_path_count 100000 -endpoint_path_count 1]
     if {$slack_max ne ""} {
-        lappend arguments -slack_max [sta::time_ui_sta $slack_max]
+        lappend arguments -slack_max $slack_max
     }
     return [find_timing_paths {*}$arguments]
 }
@@ -276,8 +276,8 @@ foreach corner $::env(CORNERS) {
 }
 note "slew: [dict size $vt_swaps] drivers moved to SLVT"
 
-# setup: the cells of each path short of the margin go one Vt faster, the most delay first, until the
-# endpoint has its margin
+# setup: the cells of each path short of the margin go one Vt faster, RVT first, until the endpoint
+# has its margin
 set setup_swaps 0
 foreach name [endpoint_names $slow_corner max $setup_target] {
     set endpoint [pin_named $name]
@@ -358,9 +358,7 @@ proc misses {found} {
 }
 
 # Where the swaps leave nothing over a limit, or where buffering is not enabled, the database keeps its
-# placement and wires. Read back from the routed database, the unchanged nets showed 830 metal spacing
-# violations on M1 and M2 to the router (no cell changed, before any repair), and a route of ten new
-# cells did not converge in 100 minutes, so buffering stays off unless ECO_ROUTE is 1.
+# placement and wires.
 set left [misses $vt_figures]
 if {$left == 0 || $::env(ECO_ROUTE) != 1} {
     if {$left == 0} {
@@ -525,6 +523,20 @@ proc route {} {
     }
     error "eco: detailed route failed with DRT-1231 three times"
 }
+
+# The tree's nets carry non-default rules of double spacing. Read back from the database, the pin
+# vias and stubs that the first route drew at their buffers and gates break that spacing in the
+# router's eyes (830 metal spacing violations on an unchanged database), so the rules are taken off
+# for the route and put back after it.
+set ruled {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        lappend ruled [list $net $rule]
+        $net setNonDefaultRule NULL
+    }
+}
+note "non-default rules taken off [llength $ruled] nets for the route"
 route
 
 # antennas, as the flow repairs them
@@ -535,6 +547,10 @@ while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT
     incr antenna_rounds
 }
 set antenna_violations [check_antennas]
+foreach entry $ruled {
+    lassign $entry net rule
+    $net setNonDefaultRule $rule
+}
 
 # router result
 if {![file exists $drc_report]} {
