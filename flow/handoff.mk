@@ -5,6 +5,9 @@ HANDOFF_CHECK = $(HANDOFF)/check
 HANDOFF_ENV = RESULTS=$(FLOW_RESULTS) HANDOFF=$(HANDOFF) HANDOFF_CHECK=$(HANDOFF_CHECK) SMR_SDC=flow/sdc/smr.sdc
 HANDOFF_LYT = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
+# the GDS reader and the layout picture need a Python with the klayout module
+PYTHON_EXE ?= python3
+
 .PHONY: handoff handoff-views test-handoff
 
 handoff: finish
