@@ -8,12 +8,12 @@ a strip between the read-channel front end (north) and the LDPC decoder
 (doc/interface.rst), and the floorplan in doc/floorplan.rst.
 
 The pin table comes from the closure run (commit 858591a, runs/closure.rst),
-and the other figures from the first full run (commit e519d97, sign-off
-rerun at 6d68eed) and the hand-off views written from its database
-(runs/handoff.rst). Each table names its source, so that a later run renews
-the tables alone. Neither run is signed off (README.md). On the closure
-run the static drop is 0.91% (6.35 mV) and the workload power 54.0 mW,
-and the hand-off comparison passes at SS and FF.
+whose pins the release steps keep. The supply drop, power, clock arrivals
+and Liberty clock paths come from the second release step, commit
+1ec7b11 (runs/release.rst), whose database is signed off. The other tables come from the
+first full run (commit e519d97) and the hand-off views written from its
+database (runs/handoff.rst), as each table says, so that a later run
+renews the tables alone.
 
 Views
 -----
@@ -122,17 +122,17 @@ The specification allows a static drop of 3% on each rail, shared between
 the block and its parent, since their drops add. The drop is at 0.7 V with
 each SRAM taken at 3 mW.
 
-Source: signoff ir of the first full run.
+Source: signoff ir of the second release step.
 
 =====  ================  =====  ====================
 Rail   Block's drop      Limit  Left for the parent
 =====  ================  =====  ====================
-VDD    0.78% (5.47 mV)   3%     2.22% (15.5 mV)
-VSS    0.82% (5.74 mV)   3%     2.18% (15.3 mV)
+VDD    0.84% (5.89 mV)   3%     2.16% (15.1 mV)
+VSS    0.95% (6.63 mV)   3%     2.05% (14.4 mV)
 =====  ================  =====  ====================
 
-The block draws 54.6 mW on the testbench workload at 1 GHz (TT), 40.8 mW of
-it in the SRAMs (signoff power of the first full run).
+The block draws 53.9 mW on the testbench workload at 1 GHz (TT), 40.8 mW of
+it in the SRAMs (signoff power of the second release step).
 
 Clocks
 ------
@@ -152,15 +152,15 @@ pin. The Liberty's clock tree path is the earliest and latest arrival at any
 clock pin, SRAMs and gated branches included, at an ideal pin and without
 derates.
 
-Source: signoff clocks of the first full run, and smr_SS.lib and
-smr_FF.lib (rising edge).
+Source: signoff clocks of the second release step, and smr_SS.lib and smr_FF.lib
+written by make handoff in that run (rising edge).
 
 =========  =======================  =================  ===========================
 Clock      Mean arrival (ps)        Port skew at SS    Liberty clock tree
            SS / TT / FF                                path (ps), SS / FF
 =========  =======================  =================  ===========================
-core_clk   358.5 / 269.3 / 218.4    29.8 ps (of 50)    288.7 to 423.3 / 178.4 to 262.5
-apb_clk    138.3 / 102.2 / 81.6     2.2 ps (of 250)    119.3 to 129.3 / 70.3 to 79.4
+core_clk   359.8 / 269.0 / 217.4    32.2 ps (of 50)    284.7 to 425.4 / 174.4 to 261.1
+apb_clk    136.9 / 101.2 / 80.8     1.2 ps (of 250)    120.6 to 129.0 / 70.9 to 78.0
 =========  =======================  =================  ===========================
 
 Port budgets

@@ -132,3 +132,99 @@ without taps, fill or decap.
      - 44,009
      - 6,264
      - closure.rst, hold.rst, clock_tree.rst
+   * - leaf split without a level
+     - working tree before d06b6c3, 4 threads, trial folder
+     - 14
+     - clock tree on the closure placement
+     - +1.7 (flow's estimate after repair)
+     - not read
+     - +10.0 with the 10 ps margin
+     - not run
+     - not run
+     - 1,507 hold buffers at the tree
+     - not read
+     - clock_tree.rst
+   * - ECO by Vt swap on the closure database
+     - 61d123e (eco.tcl), 8 threads
+     - 14
+     - ECO stage
+     - +32.5
+     - 0
+     - +0.8
+     - not run
+     - no route
+     - 10 cells to another Vt
+     - not read
+     - closure.rst
+   * - router on the unchanged closure database
+     - working tree before 1ec7b11, 8 threads
+     - 14
+     - detailed route, first pass
+     - not read
+     - not read
+     - not read
+     - 0
+     - 830 router (metal spacing)
+     - no change
+     - not read
+     - closure.rst
+   * - buffering ECO, spacing rules off
+     - working tree before 1ec7b11, 3 threads
+     - 14
+     - ECO stage with route
+     - +32.6
+     - 0
+     - +1.3
+     - 0
+     - 0 router
+     - 10 cells added
+     - not read
+     - closure.rst
+   * - slew repair on the last global route
+     - working tree before 1ec7b11, 4 threads, trial folder
+     - 14
+     - global route
+     - -44.3
+     - not read
+     - +6.1
+     - not read
+     - not run
+     - not read
+     - not read
+     - closure.rst
+   * - release, step 1 (Vt swaps only)
+     - 61d123e (make signoff, clean checkout, empty folder)
+     - 14
+     - GDS and signoff run
+     - +2.9
+     - 0
+     - -4.6
+     - 0
+     - 0 router, 0 deck
+     - 43,988
+     - 6,271
+     - release.rst
+   * - release 1.0, step 2 (buffering ECO)
+     - 1ec7b11 (make signoff, clean checkout, stages to routing from step 1)
+     - 14
+     - GDS and signoff run
+     - +30.7
+     - 0
+     - +4.0
+     - 0
+     - 0 router, 0 deck
+     - 43,999
+     - 6,272
+     - release.rst
+   * - release 1.0, step 3
+     - 991bddb (make signoff, clean checkout, every flow stage from steps 1 and 2)
+     - 14
+     - signoff run and own checks
+     - cut off
+     - cut off
+     - cut off
+     - cut off
+     - cut off
+     - cut off
+     - cut off
+     - release.rst

@@ -182,11 +182,28 @@ leaf spans 31.3 um. Hold repair at the tree inserted 1,507 buffers
 routed. The routed figures are those of the release run
 (runs/release.rst).
 
+Release run
+-----------
+
+On the release run's routed database the tree passes signoff clocks. Clock
+slew at TT is 30.5 ps at the register clock pins (no pin over 60 ps), and
+port skew at SS is 32.2 ps on the 85 core_clk port registers (limit 50 ps).
+make clock-report-final, extracted, ps::
+
+   corner  core_clk min / mean / max   spread   SRAMs from the mean
+   SS      330.3 / 385.0 / 465.7       135.4    -43.5 (S4) to +23.3 (D0)
+   TT      245.8 / 287.4 / 348.8       103.1    -32.8 to +15.9
+   FF      197.2 / 231.9 / 282.2        85.1    -27.6 to +11.2
+
+These figures are from the first step's final database (runs/release.rst),
+whose tree the second step's ECO did not change.
+
 Open
 ----
 
 The tree is still the builder's, rooted in the middle of the band, not the
-plan's trunk from the west entry. The register spread at SS is 109 ps
-after the tree, about what the first run had (98 ps), and skew between
-gated branches still costs hold buffers (runs/hold.rst). A trunk of own
-buffers with the gated branches balanced to it was not tried.
+plan's trunk from the west entry. The register spread at SS is 81.7 ps
+after the tree with placement estimates and 135.4 ps once routed and
+extracted, and skew between gated branches still costs hold buffers
+(runs/hold.rst). A trunk of own buffers with the gated branches balanced
+to it was not tried.

@@ -189,18 +189,26 @@ spacing, but read back they are judged against the rule's 36 nm::
 With the rules taken off before the route, both slices routed with no
 violation. The ECO script now takes them off for its route and puts them
 back after it. A buffering ECO with this change, on the closure database
-at 3 threads, had 140 violations after its first pass, against 883 before;
-whether it converges, and how long it takes, is in runs/release.rst.
+at 3 threads, had 188 violations after its first pass, against 883 before,
+and routed with none after its sixth pass, in 60.5 minutes::
 
-The stage now repairs by Vt swap alone. A cell of one function and size
+   3 misses left after the Vt swaps: buffering and incremental route
+   cells added 10, resized 0, removed 0; nets with changed or moved pins 20
+   non-default rules taken off 251 nets for the route
+   slow   max_slew             328.03      3     255.22      0
+   slow   setup                 32.50      0      32.60      0
+   fast   hold                   0.82      0       1.33      0
+   nets rerouted 20, router violations 0, antenna violations 0
+
+The stage now repairs by Vt swap first. A cell of one function and size
 has the same outline and pins in RVT, LVT and SLVT (the LEF macros differ
 only in their implant layers), so a swap needs no placement or routing
 change. The driver of each net over the slew limit goes to SLVT. The cells
 of each setup path under 25 ps at SS go one Vt faster, RVT cells first,
 one at a time until the endpoint has its margin. The cells of each hold path under 2 ps at FF go one Vt
 slower, the launch register first, wherever setup through them keeps its
-margin. Buffering with an incremental route is kept behind ECO_ROUTE = 1
-and is off. On the closure run's routed database (eco.tcl of 61d123e,
+margin. Buffering with an incremental route follows where misses are
+left (ECO_ROUTE = 1, set in flow/eco.mk). On the closure run's routed database (eco.tcl of 61d123e,
 from its record)::
 
    corner check                before  count      after  count
@@ -262,3 +270,5 @@ test-fanout pass. test-scan-shift failed once: it expected a swapped scan
 input to show after the other chain's length, which held only while every
 core chain had 795 flops. With chains of 795 and 796 the input shows after
 the length of the chain it now feeds; with that expectation it passes.
+
+The run that followed these fixes signed off (runs/release.rst).

@@ -67,12 +67,17 @@ Changes
 Result at the tree
 ------------------
 
-==========================  ================  ================
-Figure                      First full run    Closure run
-==========================  ================  ================
-Endpoints short at repair   3,707             939
-Hold buffers (tree step)    4,050             1,577
-==========================  ================  ================
+==========================  ================  ================  ================
+Figure                      First full run    Closure run       Release run
+==========================  ================  ================  ================
+Hold buffers (tree step)    4,050             1,577             1,507
+Hold buffers (final)        4,681             2,134             2,138
+Hold at FF, signoff         +6.3 ps           -2.7 ps           +4.0 ps
+==========================  ================  ================  ================
 
-The closure run's figures are from reports and logs of the clock tree step
-(RSZ-0046, RSZ-0032). Its routed figures are in runs/closure.rst.
+The tree step's figures are from its reports and logs (RSZ-0032). The
+first run's tree step repaired 3,707 short endpoints and the closure
+run's 939. The closure run's hold miss is the routed database before the
+ECO stage (runs/closure.rst). The release run's final figure includes the
+one hold buffer that its ECO stage added (2,137 in the first step,
+runs/release.rst).

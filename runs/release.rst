@@ -1,0 +1,133 @@
+Release 1.0 run
+===============
+
+Release 1.0 is commit 991bddb. Before the release run, one `make signoff`
+of that commit from a clean checkout into an empty build folder, it was
+built in steps, each a `make signoff` from a clean checkout at 8 threads.
+
+1. Commit 61d123e into an empty build folder: synthesis to GDS, with the
+   ECO stage repairing by Vt swap alone, then `signoff run --record` and
+   the own checks.
+2. Commit 1ec7b11, whose ECO stage also buffers and routes, into a copy of
+   that build folder. Synthesis, floorplan, placement, clock tree and
+   routing were kept by flow/stage_stamps.py, because their inputs had the
+   same content. The ECO stage, finish, sign-off and the own checks ran
+   again. Sign-off passed, but the handoff check failed, because in the
+   run's bare environment make called the GDS reader without a Python
+   interpreter (PYTHON_EXE unset) and the script has no execute bit.
+3. Commit 991bddb, which gives that call a default interpreter, in the
+   same folder. Every flow stage was kept. The machine stopped during its
+   sign-off run, so this step has no result.
+
+Stage times of the first step (elapsed, seconds)::
+
+   1_2_yosys            158    3_3_place_gp     226    5_1_grt     1311
+   2_1_floorplan         66    3_4_place_resized 113   5_2_route   4916
+   3_1_place_gp_skip_io  50    3_5_place_dp     110    6_report     275
+   4_1_cts              274    5_3_fillcell      18
+
+Detailed routing ended with no violation after its stubborn-tiles passes
+(peak 18.5 GB).
+
+First step: Vt swaps only
+-------------------------
+
+The ECO stage read the routed database with extracted parasitics and moved
+four cells to another Vt in 1.5 minutes::
+
+   corner check                before  count      after  count
+   slow   max_slew             328.16     12     303.36      0
+   slow   setup                  2.94      0       2.94      0
+   slow   hold                  -2.96      1      18.99      0
+   fast   hold                 -13.22      2      -4.64      1
+
+Its setup margin of 25 ps was read as zero (find_timing_paths takes
+-slack_max in ps, and the script converted it to seconds first), so setup
+kept +2.9 ps. The hold miss left is u_search.mark[14] QN to
+u_reverse_reader.arrival_select[2] SI, a scan path with no cell between
+the flops, whose launch flop the stage had already moved to RVT.
+
+Sign-off ended::
+
+   SIGNOFF FAIL smr (not signed off): 24 passed; failed: slack, clocks, electrical
+
+Clock slew, port skew, slew and setup passed, and failed only because the
+pending rows for them were still in signoff/pending ("nothing fails under
+the pending row"). The one real miss was hold, -4.6 ps at FF in both modes
+on that scan path.
+
+Second step: buffering ECO
+--------------------------
+
+With the margins read in ps, the Vt swaps took setup from +2.9 to +30.6 ps
+with two steps toward SLVT, and left the same hold miss. The stage then
+buffered it, took the non-default rules off the 251 clock nets for the
+route, routed the 22 changed nets and put the rules back. It took
+27.3 minutes (peak 18.7 GB), and the router ended with no violation::
+
+   corner check                before  count      after  count
+   slow   max_slew             303.36      0     266.19      0
+   slow   setup                 30.63      0      30.70      0
+   slow   hold                  18.99      0      19.00      0
+   fast   max_slew             252.77      0     199.35      0
+   fast   hold                  -4.64      1       4.04      0
+   cells added 11, resized 0, removed 0; nets with changed or moved pins 22
+   nets rerouted 22, router violations 0, antenna violations 0
+
+Eight cells changed Vt in all (two slew drivers to SLVT, two cells of
+setup paths one Vt faster, four launch flops of short
+hold paths to RVT). Sign-off ended::
+
+   SIGNOFF PASS smr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock check has nothing to compare in a checkout without the locked
+limits beside it; `signoff lock` passes in the working checkout. Figures
+(runs/signoff.csv is recorded from this run)::
+
+   setup/func/SS   +30.7 ps   u_capture.cap_count[2] QN to cap_count[14] D
+   hold/func/FF     +4.0 ps   u_branch_metric.difference_over[16] QN to g_target[21].value[7] SI
+   port_skew/SS     32.2 ps   of 50, 85 core_clk port registers
+   clock slew/TT    30.5 ps   of 60, no pin over
+   slew/SS         266.2 ps   of 320, no pin over
+   ir              0.95% VSS (6.63 mV), 0.84% VDD (5.89 mV)
+   power           53.9 mW, 40.8 mW of it in the SRAMs
+   placed cells    43,999, 6,272.2 um2, 2,138 hold buffers
+
+The rtl check proved 6,097 of 6,129 registers and left 32 compare points
+to 20,000 random cycles, with no difference in 64 runs. drc ran 258 rules
+on 63 of the die's 315 windows, with 22,883 markers in 19 rules that stock
+blocks break too.
+
+In the second step every own check passed except handoff, whose LEF
+read-back (177 pins) and Liberty comparison (656 arcs within 5 ps at SS
+and at FF) passed, and whose GDS read-back could not run::
+
+   /bin/bash: line 4: tools/handoff_gds.py: Permission denied
+
+Release run
+-----------
+
+One `make signoff SIGNOFF_FLAGS=--record` of commit 991bddb from a clean
+checkout into an empty build folder, at 8 threads. It had not ended when
+this was written.
+
+
+Clock tree on the routed database
+---------------------------------
+
+make clock-report-final on the first step's final database (extracted
+parasitics, rising arrivals at register clock pins, ps)::
+
+   corner  core_clk min / mean / max   spread   SRAMs from the mean
+   SS      330.3 / 385.0 / 465.7       135.4    -43.5 (S4) to +23.3 (D0)
+   TT      245.8 / 287.4 / 348.8       103.1    -32.8 to +15.9
+   FF      197.2 / 231.9 / 282.2        85.1    -27.6 to +11.2
+
+Clock pin slew at TT is 43.4 ps at worst (signoff clocks: 30.5 ps at the
+register clock pins), against 226.8 ps in the first run and 134.3 ps in
+the closure run. Port skew at SS is 32.1 ps on the 85 core_clk port
+registers (limit 50 ps, closure run 71.9 ps). At SS seven single-sink SRAM
+clock nets read 63.9 to 64.7 ps, which the 60 ps limit at TT does not
+reach. The register spread at SS grew from 81.7 ps after the tree
+(placement estimates) to 135.4 ps once routed and extracted. The tree is
+still the builder's and not the plan's trunk.

@@ -11,50 +11,50 @@ SS corner.
 
 ![Routed smr: upright SRAMs in facing pairs (grey), flops (blue), clock gates and clock buffers (orange), hold buffers (purple), other cells (green), pins (red)](runs/layout.png)
 
-The design is not signed off. The closure run of commit 858591a is routed
-to GDS, and its sign-off, on the routed database before the ECO stage,
-ends SIGNOFF FAIL with 25 checks passing: rtl, drc, IR drop, LVS and the
-rest pass, and slack, clocks and electrical fail. Each open item is listed
-in signoff/pending with its figure and cause, and below.
+`signoff run` ends SIGNOFF PASS on the database of commit 1ec7b11, built by
+`make signoff` from clean checkouts in two steps (runs/release.rst), with
+27 checks passing and seven not applicable (lock, frozen, antenna, rebuilt,
+levels, faults, record). In that run every own check passed except
+handoff, whose GDS read-back could not start; commit 991bddb gives it an
+interpreter. The release run, one `make signoff` of commit 991bddb from a
+clean checkout into an empty build folder, had not ended when this was
+written. Nothing is in signoff/pending, and what stays open is listed
+below.
 
 ## Targets and results
 
-Figures come from the closure run (runs/closure.rst): the flow of commit
-858591a in one build folder, synthesis to detailed routing at 8 threads,
-then fill, final report and GDS on the routed database before the ECO
-stage, `signoff run --record` on that database and the own checks on it.
-Figures marked "first run" come from the first full run, `make signoff` in
-a clean checkout of commit e519d97 (runs/signoff.rst). Every figure that
-involves the SRAMs rests on their typical-only view and is an estimate.
+Figures come from the second release step, commit 1ec7b11
+(runs/release.rst), unless another run is named. Every figure that involves the SRAMs rests on
+their typical-only view and is an estimate.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Bit-exact against the reference model | every bench run | 12 of 12 runs pass on the RTL, and on the synthesized and final netlists | signoff bench (16 of 16), gatesim (24 of 24) |
 | Fragment cycles, full capture, 1,024 window | at most 24,000 | 22,968 | signoff goals (bench workload) |
 | Decision capacity | D0 and D1 never overrun | detection stops at 20,992 decisions with LIMIT set; 23,427 cycles at LOOP_FREQ -2^23 | bench satbm (decision_limit) |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | setup -13.0 ps on 2 endpoints before the ECO stage (open); first run +25.8 ps | signoff slack |
-| Hold at FF, 8 ps uncertainty | no negative slack | -2.7 ps on 2 endpoints before the ECO stage (open); first run +6.3 ps | signoff slack |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | +30.7 ps at SS in func (u_capture.cap_count[14]); first run +25.8 ps | signoff slack |
+| Hold at FF, 8 ps uncertainty | no negative slack | +4.0 ps at FF in func and shift; first run +6.3 ps | signoff slack |
 | APB clock | 200 MHz, asynchronous | met in every mode and corner | signoff slack, crossings (10 of 10) |
-| I/O budgets and port skew | 400 ps fe, 450 ps link, 2.5 ns APB, 50 ps port skew | budgets met; port skew 71.9 ps at SS on 5 of 85 core_clk port registers (open) | signoff sdc, slack, clocks |
+| I/O budgets and port skew | 400 ps fe, 450 ps link, 2.5 ns APB, 50 ps port skew | budgets met; port skew 32.2 ps at SS on 85 core_clk port registers | signoff sdc, slack, clocks |
 | Timing loop and stage latencies | at most 14 cycles, each stage as the model | 11 cycles; every stage register equal to the model's trace for EQ_TAPS 8 to 14 | make loop-latency, make stage-trace |
 | Fanout in the detection pipeline | at most 24 loads after routing | 24 (worst pipeline net) | make fanout |
-| SLVT share | at most 35% of cells | 12.7% of 44,009 cells | make vt-mix |
-| Static IR drop, SRAMs at 3 mW | at most 3% per rail | 0.91% (6.35 mV), fed from the M9 pins | signoff ir |
+| SLVT share | at most 35% of cells | 12.6% of 43,999 cells | make vt-mix |
+| Static IR drop, SRAMs at 3 mW | at most 3% per rail | 0.95% (6.63 mV) on VSS, 0.84% (5.89 mV) on VDD, fed from the M9 pins | signoff ir |
 | Layers | signals on M1 to M7, M8 and M9 power | pass | signoff routing, make check-floorplan-final |
 | Outline | frozen at RTL freeze, die area at most 30,472 um2 | core 339.120 x 84.510 um (313 rows), die 343.172 x 88.793 um (30,471.3 um2) | signoff goals, make check-floorplan-final |
 | Pins, macro orientation, keep-outs | per the plan, fe and ldpc pins off the SRAMs | pass; fe and ldpc on M5 every 0.768 um between S3 and D0 | make check-floorplan-final |
 | Scan | full scan, 8 chains, chain 7 on apb_clk | 8 chains (4 x 795 + 3 x 796 on core_clk, 131 on apb_clk), 5,699 flops, shift simulation exact | make scan-shift |
 | Four-state reset | no control output unknown after reset | none | make reset-sim |
-| Placed cells | about 50,000 | 44,009 (no taps or fill), 6,264 um2, 2,134 of them hold buffers | signoff placement |
-| Power, workload at 1 GHz | reported | 54.0 mW, of which 40.8 mW in the SRAMs | signoff power |
+| Placed cells | about 50,000 | 43,999 (no taps or fill), 6,272 um2, 2,138 of them hold buffers | signoff placement |
+| Power, workload at 1 GHz | reported | 53.9 mW, of which 40.8 mW in the SRAMs | signoff power |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.7% branches | signoff coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | signoff mutants |
-| DRC | no class beyond a stock block's | pass (258 rules) | signoff drc |
-| Clock slew | 60 ps at TT | 134.3 ps on 13 of 5,699 pins (open); first run 226.8 ps on 112 | signoff clocks |
-| Slew and port buffers | Liberty limits, a buffer at every port | 10 pins over 320 ps, worst 362.8 ps, before the ECO stage (open); every port buffered | signoff electrical |
-| RTL against the final netlist | proved or matched | pass: 6,097 of 6,129 registers proved, 0 differences in 64 random runs | signoff rtl |
-| Hand-off views | read back, Liberty within 5 ps of the block | pass at SS and FF | make handoff |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL before the ECO stage: 25 passed, slack, clocks and electrical failed | signoff run on the closure run's database |
+| DRC | no class beyond a stock block's | pass (258 rules, no marker beyond a stock block's) | signoff drc |
+| Clock slew | 60 ps at TT | 30.5 ps at the register clock pins; closure run 134.3 ps, first run 226.8 ps | signoff clocks |
+| Slew and port buffers | Liberty limits, a buffer at every port | no pin over, worst 266.2 ps at SS; every port buffered | signoff electrical |
+| RTL against the final netlist | proved or matched | pass: 6,097 of 6,129 registers proved, 32 compare points on random cycles only, 0 differences in 64 random runs | signoff rtl |
+| Hand-off views | read back, Liberty within 5 ps of the block | LEF 177 pins and Liberty at SS and FF (656 arcs within 5 ps) pass; the GDS read-back did not start (open) | make handoff |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | make signoff |
 
 ## RTL
 
@@ -64,34 +64,38 @@ decision write address wrapped and overwrote the decisions nearest the
 mark, so detection now stops at 20,992 decisions and sets DECISIONS bit 16
 (LIMIT). The outline did not move. It is given to the flow as explicit
 areas: core 339.120 x 84.510 um (28,659.0 um2, 313 rows), die 343.172 x
-88.793 um (30,471.3 um2, limit 30,472 um2). The closure netlist has 5,699
+88.793 um (30,471.3 um2, limit 30,472 um2). The release netlist has 5,699
 flops and 15,049.4 um2 with the SRAMs, 53.2% of the core.
 
 ## Open items
 
-- The ECO stage (flow/scripts/eco.tcl) repairs the setup, hold and slew
-  misses above on extracted parasitics, but its incremental route reroutes
-  the whole die, and its database was not signed off in this run
-  (runs/closure.rst). Until it is, slack and electrical stay open in
-  signoff/pending.
-- Setup at SS fell from the first run's +25.8 ps, at the capture counter
-  (u_capture.cap_count) with 55 ps of skew between two leaves of one gated
-  clock. The cause is not yet known.
-- Clock slew at TT on two leaf nets that the leaf split leaves alone, and
-  port skew at five capture port flops that hang on a split leaf
-  (runs/clock_tree.rst).
+- No single `make signoff` of commit 991bddb into an empty build folder
+  has ended yet, and the handoff check has not yet passed in a release run.
+- Global routing leaves 17 pins over the slew limit (12 once extracted),
+  on nets that the incremental reroutes after repair detour around S3. The
+  ECO stage repairs them on the routed database. A slew repair on the last
+  global route was tried and not kept, since its own reroute left setup at
+  -44.3 ps even after timing repair (runs/closure.rst).
+- The ECO stage's route runs over the whole die (27 minutes at 8 threads)
+  and is done with the clock nets' non-default spacing rules taken off.
+  A clock net that the router rips up in that route gets default spacing.
 - The tree is the builder's, rooted in the middle of the band, not the
-  plan's trunk; the register spread at SS is 109 ps after the tree.
+  plan's trunk. The register spread at SS is 135.4 ps once routed and
+  extracted (81.7 ps with placement estimates after the tree).
 - The reset exceptions of the shift mode stay, because the flow does not
   repair hold on the test-mode reset paths (runs/exceptions.rst).
 - One mutant survives (a constant bit in u_equalizer.pair_carry); it changes
   no output, as tb/README.rst shows.
+- The rtl check proves 6,097 of 6,129 registers; 32 compare points
+  (u_branch_metric.square among them) rest on random simulation only.
 - No view is compared by `signoff run` ([[rebuilt]] lists none); the
   hand-off views are built by make handoff and never committed.
-- Placed cells are 44,009, below the plan's 50,000, mostly because hold
-  repair now adds 2,134 buffers where it added 4,681.
-- No `make signoff` from a clean checkout has run with the ECO stage, and
-  no release has been made.
+- Placed cells are 43,999, below the plan's 50,000, mostly because hold
+  repair adds 2,138 buffers where it added 4,681 in the first run.
+- The lock check had nothing to compare in the release checkout (N/A);
+  `signoff lock` in the working checkout passes.
+- Some tables of doc/integration.rst come from earlier runs, as each
+  table says.
 
 ## Documents
 
