@@ -8,9 +8,9 @@ a strip between the read-channel front end (north) and the LDPC decoder
 (doc/interface.rst), and the floorplan in doc/floorplan.rst.
 
 The pin table comes from the closure run (commit 858591a, runs/closure.rst),
-whose pins the release steps keep. The supply drop, power, clock arrivals
-and Liberty clock paths come from the second release step, commit
-1ec7b11 (runs/release.rst), whose database is signed off. The other tables come from the
+whose pins the release run keeps. The supply drop, power, clock arrivals
+and Liberty clock paths come from the release run of commit 991bddb
+(runs/release.rst), which is signed off. The other tables come from the
 first full run (commit e519d97) and the hand-off views written from its
 database (runs/handoff.rst), as each table says, so that a later run
 renews the tables alone.
@@ -122,7 +122,7 @@ The specification allows a static drop of 3% on each rail, shared between
 the block and its parent, since their drops add. The drop is at 0.7 V with
 each SRAM taken at 3 mW.
 
-Source: signoff ir of the second release step.
+Source: signoff ir of the release run.
 
 =====  ================  =====  ====================
 Rail   Block's drop      Limit  Left for the parent
@@ -132,7 +132,7 @@ VSS    0.95% (6.63 mV)   3%     2.05% (14.4 mV)
 =====  ================  =====  ====================
 
 The block draws 53.9 mW on the testbench workload at 1 GHz (TT), 40.8 mW of
-it in the SRAMs (signoff power of the second release step).
+it in the SRAMs (signoff power of the release run).
 
 Clocks
 ------
@@ -152,7 +152,7 @@ pin. The Liberty's clock tree path is the earliest and latest arrival at any
 clock pin, SRAMs and gated branches included, at an ideal pin and without
 derates.
 
-Source: signoff clocks of the second release step, and smr_SS.lib and smr_FF.lib
+Source: signoff clocks of the release run, and smr_SS.lib and smr_FF.lib
 written by make handoff in that run (rising edge).
 
 =========  =======================  =================  ===========================

@@ -228,3 +228,15 @@ without taps, fill or decap.
      - cut off
      - cut off
      - release.rst
+   * - release 1.0 run
+     - 991bddb (make signoff, clean checkout, empty folder, bare environment)
+     - 14
+     - GDS, signoff run, own checks
+     - +30.7
+     - 0
+     - +4.0
+     - 0
+     - 0 router, 0 deck
+     - 43,999
+     - 6,272
+     - release.rst, handoff.rst

@@ -191,19 +191,18 @@ port skew at SS is 32.2 ps on the 85 core_clk port registers (limit 50 ps).
 make clock-report-final, extracted, ps::
 
    corner  core_clk min / mean / max   spread   SRAMs from the mean
-   SS      330.3 / 385.0 / 465.7       135.4    -43.5 (S4) to +23.3 (D0)
-   TT      245.8 / 287.4 / 348.8       103.1    -32.8 to +15.9
-   FF      197.2 / 231.9 / 282.2        85.1    -27.6 to +11.2
+   SS      330.4 / 385.2 / 465.0       134.7    -43.6 (S4) to +23.3 (D0)
+   TT      245.8 / 287.5 / 348.5       102.6    -32.8 to +15.9
+   FF      197.2 / 232.0 / 282.0        84.7    -27.7 to +11.2
 
-These figures are from the first step's final database (runs/release.rst),
-whose tree the second step's ECO did not change.
+These figures are from the release run's final database (runs/release.rst).
 
 Open
 ----
 
 The tree is still the builder's, rooted in the middle of the band, not the
 plan's trunk from the west entry. The register spread at SS is 81.7 ps
-after the tree with placement estimates and 135.4 ps once routed and
+after the tree with placement estimates and 134.7 ps once routed and
 extracted, and skew between gated branches still costs hold buffers
 (runs/hold.rst). A trunk of own buffers with the gated branches balanced
 to it was not tried.

@@ -1,5 +1,36 @@
-Hand-off views of the first full run
-====================================
+Hand-off views
+==============
+
+Release run
+-----------
+
+In the release run of commit 991bddb (runs/release.rst), `make handoff`
+ran inside `make signoff` on the signed-off database and passed::
+
+   lef: PASS, 177 pins
+   gds: PASS, 177 pins labelled on their shapes
+   liberty SS: PASS, 656 arcs within 5.0 ps of the block
+   liberty FF: PASS, 656 arcs within 5.0 ps of the block
+   handoff: PASS
+
+Largest difference in each group, Liberty less block, in ps (SS / FF);
+input setup and hold agree within 0.01 ps in every group::
+
+   ldpc output   late   -1.57 (ldpc_data[1])    / -1.37 (ldpc_data[1])
+   ldpc output   early -20.19 (ldpc_last)       / -12.56 (ldpc_data[2])
+   apb output    late   -0.92 (apb_prdata[24])  / -0.86 (apb_prdata[24])
+   apb output    early  -6.97 (apb_prdata[17])  / -4.73 (apb_prdata[24])
+   scan output   late   -3.32 (scan_out[6])     / -2.75 (scan_out[6])
+   scan output   early -15.99 (scan_out[2])     / -11.30 (scan_out[2])
+
+An early figure may only be earlier in the Liberty than in the block (see
+below). apb_pslverr, the miss of the first run, now agrees within 1 ps late,
+since scan_out[7] has a buffer of its own. Each view was written in an
+OpenROAD session of its own corner. The negative runs failed on their bad
+inputs (runs/release.rst).
+
+First full run
+--------------
 
 `make -o finish handoff` ran on the final database of the first full run
 (commit e519d97, sign-off rerun at 6d68eed), with FLOW_RESULTS set to that

@@ -1,9 +1,109 @@
 Release 1.0 run
 ===============
 
-Release 1.0 is commit 991bddb. Before the release run, one `make signoff`
-of that commit from a clean checkout into an empty build folder, it was
-built in steps, each a `make signoff` from a clean checkout at 8 threads.
+Release 1.0 is commit 991bddb. Its release run is one `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of that commit into an empty
+build folder, at 8 threads (FLOW_CORES = 8), in a bare environment (env -i
+with PATH, FLOW_HOME, TERM and an empty HOME). It ended SIGNOFF PASS, and
+every own check and negative test passed. runs/signoff.csv and
+runs/layout.png are recorded from this run.
+
+Stage times (elapsed, minutes)::
+
+   1_2_yosys              3.6    3_3_place_gp           4.7    5_1_grt              23.0
+   2_1_floorplan          1.2    3_4_place_resized      2.4    5_2_route           111.6
+   2_2 to 2_4 floorplan   1.1    3_5_place_dp           2.3    5_3_fillcell          0.4
+   3_1_place_gp_skip_io   1.1    4_1_cts                6.6    5_4_eco              37.0
+   6_1_fill               0.3    6_report               5.3    signoff run          23.5
+   own checks            42
+
+The whole run took 4 h 28 min.
+
+Detailed routing ended with no violation after its sixth pass (peak
+18.5 GB). The run reproduced the earlier steps below stage by stage: 1,507
+hold buffers at the tree, and the same ECO figures.
+
+ECO stage
+---------
+
+The stage read the routed database with extracted parasitics, moved eight
+cells to another Vt and then buffered the one hold miss left::
+
+   corner check                before  count      after  count
+   slow   max_slew             328.16     12     303.36      0   Vt swaps
+   slow   setup                  2.94      0      30.63      0
+   slow   hold                  -2.96      1      18.99      0
+   fast   hold                 -13.22      2      -4.64      1
+   cells added 11, resized 0, removed 0; nets with changed or moved pins 22
+   non-default rules taken off 251 nets for the route
+   slow   max_slew             303.36      0     266.19      0   buffering and route
+   slow   setup                 30.63      0      30.70      0
+   fast   hold                  -4.64      1       4.04      0
+   nets rerouted 22, router violations 0, antenna violations 0
+   run time 37.0 min, peak memory 18.6 GB
+
+The Vt swaps took two slew drivers (place5021, place4918) to SLVT, two
+cells of the capture counter's setup path (_54350_ AND5x1, _71189_ INVx1)
+from RVT to LVT, and four launch flops of short hold paths from LVT to RVT.
+
+Sign-off
+--------
+
+::
+
+   SIGNOFF PASS smr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   setup/func/SS   +30.7 ps   u_capture.cap_count[2] QN to cap_count[14] D
+   hold/func/FF     +4.0 ps   u_branch_metric.difference_over[16] QN to g_target[21].value[7] SI (shift the same)
+   port_skew/SS     32.2 ps   of 50, 0 of 85 core_clk port registers over
+   clock slew/TT    30.5 ps   of 60, 0 of 5,699 pins over
+   slew/SS         266.2 ps   of 320, 0 pins over (_51621_/B)
+   fanout/SS          24      of 24 (_53028_/Y)
+   ir              0.95% VSS (6.63 mV), 0.84% VDD (5.89 mV)
+   power           53.9 mW at TT on the workload, 40.8 mW of it in the SRAMs
+   placed cells    43,999, 6,272.2 um2, 2,138 hold buffers
+   endpoints       30,851 timed, 4,632 excepted by 11 exceptions
+
+The lock check passed (2 of 2 items). The rtl check proved 6,097 of 6,129
+registers, 69 of 69 outputs and 973 of 973 macro inputs, and left 32 of
+18,609 compare points (u_branch_metric.square among them) to 20,000 random
+cycles, with no difference in 64 runs. drc ran 258 rules on 63 of the
+die's 315 windows, with 22,883 markers in 19 rules that stock blocks break
+too. The mutant that survives is the constant bit of
+u_equalizer.pair_carry (tb/README.rst).
+
+Own checks
+----------
+
+make own-checks, in the same run::
+
+   check-floorplan-final: PASS        test-check-floorplan: PASS
+   scan-shift: PASS                   test-scan-shift: PASS
+   reset-sim: PASS                    test-reset-sim: PASS
+   loop-latency: PASS                 test-loop-latency: PASS
+   stage-trace: PASS                  test-stage-trace: PASS
+   vt-mix: PASS                       test-vt-mix: PASS
+   fanout: PASS                       test-fanout: PASS
+   handoff: PASS
+
+The handoff check read the abstract back in OpenROAD (177 pins), the GDS in
+KLayout (177 pins labelled on their shapes) and each Liberty view in
+OpenSTA, and compared its port timing with the block's at the same corner
+(runs/handoff.rst gives the method)::
+
+   liberty SS: PASS, 656 arcs within 5.0 ps of the block
+   liberty FF: PASS, 656 arcs within 5.0 ps of the block
+
+Its negative runs failed as they should: the FF view against the SS block
+timing (429 of 656 arcs), the view without the block's derates (352 of
+656), the abstract with fe_valid moved into the die (2 faults) and the GDS
+against that abstract (1 fault).
+
+Earlier steps
+-------------
+
+Before the release run, release 1.0 was built in steps, each a `make
+signoff` from a clean checkout at 8 threads.
 
 1. Commit 61d123e into an empty build folder: synthesis to GDS, with the
    ECO stage repairing by Vt swap alone, then `signoff run --record` and
@@ -30,7 +130,7 @@ Detailed routing ended with no violation after its stubborn-tiles passes
 (peak 18.5 GB).
 
 First step: Vt swaps only
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO stage read the routed database with extracted parasitics and moved
 four cells to another Vt in 1.5 minutes::
@@ -57,7 +157,7 @@ the pending row"). The one real miss was hold, -4.6 ps at FF in both modes
 on that scan path.
 
 Second step: buffering ECO
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the margins read in ps, the Vt swaps took setup from +2.9 to +30.6 ps
 with two steps toward SLVT, and left the same hold miss. The stage then
@@ -82,7 +182,7 @@ hold paths to RVT). Sign-off ended::
 
 The lock check has nothing to compare in a checkout without the locked
 limits beside it; `signoff lock` passes in the working checkout. Figures
-(runs/signoff.csv is recorded from this run)::
+(runs/signoff.csv was recorded from this run until the release run)::
 
    setup/func/SS   +30.7 ps   u_capture.cap_count[2] QN to cap_count[14] D
    hold/func/FF     +4.0 ps   u_branch_metric.difference_over[16] QN to g_target[21].value[7] SI
@@ -104,30 +204,29 @@ and at FF) passed, and whose GDS read-back could not run::
 
    /bin/bash: line 4: tools/handoff_gds.py: Permission denied
 
-Release run
------------
-
-One `make signoff SIGNOFF_FLAGS=--record` of commit 991bddb from a clean
-checkout into an empty build folder, at 8 threads. It had not ended when
-this was written.
-
-
 Clock tree on the routed database
 ---------------------------------
 
-make clock-report-final on the first step's final database (extracted
+make clock-report-final on the release run's final database (extracted
 parasitics, rising arrivals at register clock pins, ps)::
 
    corner  core_clk min / mean / max   spread   SRAMs from the mean
-   SS      330.3 / 385.0 / 465.7       135.4    -43.5 (S4) to +23.3 (D0)
-   TT      245.8 / 287.4 / 348.8       103.1    -32.8 to +15.9
-   FF      197.2 / 231.9 / 282.2        85.1    -27.6 to +11.2
+   SS      330.4 / 385.2 / 465.0       134.7    -43.6 (S4) to +23.3 (D0)
+   TT      245.8 / 287.5 / 348.5       102.6    -32.8 to +15.9
+   FF      197.2 / 232.0 / 282.0        84.7    -27.7 to +11.2
 
-Clock pin slew at TT is 43.4 ps at worst (signoff clocks: 30.5 ps at the
-register clock pins), against 226.8 ps in the first run and 134.3 ps in
-the closure run. Port skew at SS is 32.1 ps on the 85 core_clk port
-registers (limit 50 ps, closure run 71.9 ps). At SS seven single-sink SRAM
-clock nets read 63.9 to 64.7 ps, which the 60 ps limit at TT does not
-reach. The register spread at SS grew from 81.7 ps after the tree
-(placement estimates) to 135.4 ps once routed and extracted. The tree is
-still the builder's and not the plan's trunk.
+apb_clk spreads 3.8 ps at SS (mean 147.0 ps). Clock pin slew at TT is
+43.4 ps at worst (signoff clocks: 30.5 ps at the register clock pins),
+against 226.8 ps in the first run and 134.3 ps in the closure run. Port
+skew at SS is 32.2 ps on the 85 core_clk port registers (signoff clocks,
+limit 50 ps, closure run 71.9 ps). At SS seven single-sink SRAM clock nets
+read 63.9 to 64.7 ps, which the 60 ps limit at TT does not reach. The
+register spread at SS grew from 81.7 ps after the tree (placement
+estimates) to 134.7 ps once routed and extracted. The tree is still the
+builder's and not the plan's trunk.
+
+make clock-report-final, run after make signoff in the same build folder,
+ran fill, merge and the final report again (5.6 minutes) before its
+report, although their inputs had not changed: the stage stamps did not
+keep the finish stage there. The figures above are from that second
+finish, which the sign-off run did not read.

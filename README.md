@@ -11,20 +11,30 @@ SS corner.
 
 ![Routed smr: upright SRAMs in facing pairs (grey), flops (blue), clock gates and clock buffers (orange), hold buffers (purple), other cells (green), pins (red)](runs/layout.png)
 
-`signoff run` ends SIGNOFF PASS on the database of commit 1ec7b11, built by
-`make signoff` from clean checkouts in two steps (runs/release.rst), with
-27 checks passing and seven not applicable (lock, frozen, antenna, rebuilt,
-levels, faults, record). In that run every own check passed except
-handoff, whose GDS read-back could not start; commit 991bddb gives it an
-interpreter. The release run, one `make signoff` of commit 991bddb from a
-clean checkout into an empty build folder, had not ended when this was
-written. Nothing is in signoff/pending, and what stays open is listed
-below.
+smr is signed off at release 1.0. One `make signoff` of commit 991bddb from
+a clean checkout into an empty build folder ends SIGNOFF PASS with 28
+checks passing and six not applicable (frozen, antenna, rebuilt, levels,
+faults, record), and every own check and negative test passes
+(runs/release.rst). Nothing is in signoff/pending, and what stays open is
+listed below.
+
+## Release 1.0
+
+Release 1.0 is commit 991bddb. Its release run, `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout into an empty build folder at
+8 threads in a bare environment, took 4 h 28 min: synthesis to routing, the
+ECO stage, finish and GDS, the full `signoff run` and the own checks with
+their negative tests, the hand-off views among them. It contains the RTL,
+the flow with its hooks and ECO stage, the sign-off configuration and the
+documents. The hand-off views (GDS, abstract LEF, Liberty at SS and FF,
+netlist, SPEF and SDC) are built by make handoff and are not committed.
+runs/signoff.csv and runs/layout.png come from the release run. Later
+commits change only records and documents.
 
 ## Targets and results
 
-Figures come from the second release step, commit 1ec7b11
-(runs/release.rst), unless another run is named. Every figure that involves the SRAMs rests on
+Figures come from the release run of commit 991bddb (runs/release.rst)
+unless another run is named. Every figure that involves the SRAMs rests on
 their typical-only view and is an estimate.
 
 | Target | Limit | Measured | Source |
@@ -53,8 +63,8 @@ their typical-only view and is an estimate.
 | Clock slew | 60 ps at TT | 30.5 ps at the register clock pins; closure run 134.3 ps, first run 226.8 ps | signoff clocks |
 | Slew and port buffers | Liberty limits, a buffer at every port | no pin over, worst 266.2 ps at SS; every port buffered | signoff electrical |
 | RTL against the final netlist | proved or matched | pass: 6,097 of 6,129 registers proved, 32 compare points on random cycles only, 0 differences in 64 random runs | signoff rtl |
-| Hand-off views | read back, Liberty within 5 ps of the block | LEF 177 pins and Liberty at SS and FF (656 arcs within 5 ps) pass; the GDS read-back did not start (open) | make handoff |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | make signoff |
+| Hand-off views | read back, Liberty within 5 ps of the block | pass: LEF 177 pins, GDS 177 pins labelled, Liberty 656 arcs within 5 ps at SS and at FF | make handoff |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | make signoff |
 
 ## RTL
 
@@ -69,18 +79,16 @@ flops and 15,049.4 um2 with the SRAMs, 53.2% of the core.
 
 ## Open items
 
-- No single `make signoff` of commit 991bddb into an empty build folder
-  has ended yet, and the handoff check has not yet passed in a release run.
 - Global routing leaves 17 pins over the slew limit (12 once extracted),
   on nets that the incremental reroutes after repair detour around S3. The
   ECO stage repairs them on the routed database. A slew repair on the last
   global route was tried and not kept, since its own reroute left setup at
   -44.3 ps even after timing repair (runs/closure.rst).
-- The ECO stage's route runs over the whole die (27 minutes at 8 threads)
+- The ECO stage's route runs over the whole die (37 minutes at 8 threads in the release run)
   and is done with the clock nets' non-default spacing rules taken off.
   A clock net that the router rips up in that route gets default spacing.
 - The tree is the builder's, rooted in the middle of the band, not the
-  plan's trunk. The register spread at SS is 135.4 ps once routed and
+  plan's trunk. The register spread at SS is 134.7 ps once routed and
   extracted (81.7 ps with placement estimates after the tree).
 - The reset exceptions of the shift mode stay, because the flow does not
   repair hold on the test-mode reset paths (runs/exceptions.rst).
@@ -92,8 +100,9 @@ flops and 15,049.4 um2 with the SRAMs, 53.2% of the core.
   hand-off views are built by make handoff and never committed.
 - Placed cells are 43,999, below the plan's 50,000, mostly because hold
   repair adds 2,138 buffers where it added 4,681 in the first run.
-- The lock check had nothing to compare in the release checkout (N/A);
-  `signoff lock` in the working checkout passes.
+- make clock-report-final, run after make signoff in the same build
+  folder, ran fill, merge and the final report again although their inputs
+  had not changed (runs/release.rst).
 - Some tables of doc/integration.rst come from earlier runs, as each
   table says.
 
