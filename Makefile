@@ -99,7 +99,7 @@ own-checks:
 signoff-bench:
 	$(SIGNOFF) run signoff/smr.toml --only lock,design,bench --out build/signoff/bench
 
--include flow/flow.mk flow/handoff.mk flow/eco.mk
+-include flow/flow.mk flow/handoff.mk flow/eco.mk flow/clock_power.mk flow/hold.mk
 -include checks/*.mk
 
 clean:

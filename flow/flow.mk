@@ -14,10 +14,15 @@ FLOW_STAGES = synth floorplan place cts route finish
 .PHONY: $(FLOW_STAGES) eco clock-report clock-report-final macro-access check-floorplan check-floorplan-final test-check-floorplan placed-timing cts-timing layout-png
 
 # results are kept where the content of their inputs is unchanged, whatever the dates
+# The flow's own finish target merges the GDS again on every call, so a kept stage skips the flow.
 $(FLOW_STAGES):
 	python3 flow/stage_stamps.py restore --work $(FLOW_WORK)
-	$(ORFS) $@
-	python3 flow/stage_stamps.py record $@ --work $(FLOW_WORK)
+	if grep -qx $@ $(FLOW_WORK)/stamps/kept; then \
+		echo "$@ kept"; \
+	else \
+		$(ORFS) $@ && \
+		python3 flow/stage_stamps.py record $@ --work $(FLOW_WORK); \
+	fi
 
 # The ECO stage repairs the routed database on extracted parasitics and routes the change, between
 # detailed routing and the finish stage, which reads its result as 5_route.odb.

@@ -2,6 +2,10 @@
 # of every stage whose inputs have the recorded content are dated after those inputs, in stage order,
 # up to the first stage that differs; make rebuilds from there. Hashes are recorded after a call
 # that succeeded, with the inputs as they were when the call started.
+#
+# A stage is kept only with every output that the flow's target of that stage makes, so that the
+# caller may skip the flow for a kept stage. Note that the flow's finish target merges the GDS again
+# on every call, because its merge rule depends on a phony target, whatever the dates.
 
 import argparse
 import glob
@@ -29,6 +33,14 @@ PREFIXES = {"synth": ("1_", "clock_period.txt", "mem.json"), "floorplan": ("2_",
             "cts": ("4_",), "route": ("5_1_", "5_2_", "5_3_", "5_route", "route.guide"), "eco": ("5_4_",),
             "finish": ("6_",)}
 
+# outputs of each stage that later stages, sign-off and the hand-off read
+OUTPUTS = {"synth": ("1_2_yosys.v", "1_synth.odb", "1_synth.sdc"),
+           "floorplan": ("2_floorplan.odb", "2_floorplan.sdc"), "place": ("3_place.odb", "3_place.sdc"),
+           "cts": ("4_cts.odb", "4_cts.sdc"),
+           "route": ("5_route.odb", "5_route.sdc"), "eco": ("5_4_eco.odb",),
+           "finish": ("6_final.odb", "6_final.def", "6_final.v", "6_final.sdc", "6_final.spef", "6_final.gds",
+                      "6_report.log")}
+
 
 def stage_hashes():
     hashes = {}
@@ -55,6 +67,23 @@ def stage_files(results, logs, stage):
     return sorted(files, key=os.path.getmtime)
 
 
+def missing_outputs(results, logs, stage):
+    missing = []
+    for name in OUTPUTS[stage]:
+        path = os.path.join(logs if name.endswith(".log") else results, name)
+        if not os.path.isfile(path) or os.path.getsize(path) == 0:
+            missing.append(name)
+    return missing
+
+
+def kept_stages(stamps):
+    listing = os.path.join(stamps, "kept")
+    if not os.path.exists(listing):
+        return []
+    with open(listing) as kept:
+        return kept.read().split()
+
+
 def restore(args, hashes):
     kept = []
     with open(os.path.join(args.stamps, "kept"), "w") as listing:
@@ -69,10 +98,11 @@ def restore(args, hashes):
         if not os.path.exists(stamp) or open(stamp).read().strip() != hashes[stage]:
             print(f"stage_stamps: {stage} and later are rebuilt")
             return
-        files = stage_files(args.results, args.logs, stage)
-        if not files:
-            print(f"stage_stamps: {stage} has no results, rebuilt")
+        missing = missing_outputs(args.results, args.logs, stage)
+        if missing:
+            print(f"stage_stamps: {stage} lacks {' '.join(missing)}, rebuilt")
             return
+        files = stage_files(args.results, args.logs, stage)
         for path in files:
             moment += 0.001
             os.utime(path, (moment, moment))
@@ -83,12 +113,23 @@ def restore(args, hashes):
 
 
 def record(args, hashes):
+    kept = kept_stages(args.stamps)
     os.makedirs(args.stamps, exist_ok=True)
-    for stage, _ in STAGES:
+    for index, (stage, _) in enumerate(STAGES):
         with open(os.path.join(args.stamps, stage), "w") as stamp:
             stamp.write(hashes[stage] + "\n")
-        if stage == args.stage:
-            return
+        if stage != args.stage:
+            continue
+
+        # The later stages were built from this stage's earlier results, so a stage that was built
+        # again drops their stamps, even where their own inputs are unchanged.
+        if stage not in kept:
+            for later, _ in STAGES[index + 1:]:
+                stale = os.path.join(args.stamps, later)
+                if os.path.exists(stale):
+                    os.remove(stale)
+                    print(f"stage_stamps: {later} is no longer kept")
+        return
     sys.exit(f"stage_stamps: unknown stage {args.stage}")
 
 

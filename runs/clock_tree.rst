@@ -197,6 +197,72 @@ make clock-report-final, extracted, ps::
 
 These figures are from the release run's final database (runs/release.rst).
 
+Release 1.0 tree, diagnosed
+---------------------------
+
+The release run's databases were read again at SS with the project's clock
+report extended by a table of every register clock pin (make clock-report
+and clock-report-final with CLOCK_TABLE set, flow/scripts/clock_branches.tcl):
+its arrival, the clock cells above it, its clock gate and its leaf driver.
+4_1_tree.odb gives placement estimates after the tree (clock wires on M5, as the
+release flow estimated them),
+6_final.odb with 6_final.spef the routed and extracted block.
+
+======================  =============================  ============
+Database                core_clk min / mean / max (ps)  Spread (ps)
+======================  =============================  ============
+4_1_tree, estimates     370.0 / 407.9 / 451.7           81.7
+6_final, extracted      330.4 / 385.2 / 465.0           134.6
+======================  =============================  ============
+
+Levels. A register sees 9 to 14 clock cells from the pin, the clock gate
+counted (9: 717 registers, 10: 2,613, 11: 1,444, 12: 654, 14: 139). The 139
+ungated registers are the deepest. The builder balanced the 115 gates by
+where it hung them in its top tree rather than by levels. It also added 54
+delay buffers (delaybuf) to the top tree.
+
+Branches. The arrival at a gate's clock input and the latency below the
+gate, by the size of the gate's branch, in ps:
+
+=============  =====  ==========================  ==========================
+Registers      Gates  Gate input, est / routed    Below the gate, est / routed
+=============  =====  ==========================  ==========================
+1 to 16        55     303-418 / 276-407           0-66 / 0-65
+17 to 64       44     265-355 / 256-378           57-97 / 57-93
+65 to 200      9      278-303 / 248-308           80-95 / 78-93
+201 to 500     7      214-266 / 193-242           103-151 / 99-149
+=============  =====  ==========================  ==========================
+
+The largest branches hang early in the top tree to make up for their deeper
+trees, as intended, but the gate inputs of small branches spread over
+115 ps. The earliest routed register (u_branch_metric.bm_metric[198],
+330.4 ps) is on the 258-register metric gate at the east end, the latest
+(u_reverse_reader.prefetch_count[0], 465.0 ps) on a 15-register gate in the
+S3-D0 channel.
+
+Gate places. 41 of the 115 core_clk gates have registers in more than one
+channel between the SRAMs, so their branches cross an SRAM. The branch of
+u_branch_metric.u_difference_gate spans 112 um, u_equalizer.pipeline_gate
+117 um. Gates stand within 27 um of their registers' centroid.
+
+Leaf splits and moves. 304 registers hang on split copies of leaf buffers.
+From the estimates to the routed block they moved by -4.9 to +18.1 ps
+against the unsplit registers of the same gate, +1.3 ps on average, so the
+splits add little to the spread.
+
+Routing against the estimates. Per branch, the routed mean moved by -45.3
+to +32.5 ps from the estimate. Almost all of it lies above the gates: the
+arrival at the gate inputs moved by -41.4 to +27.9 ps, the latency below the
+gates by -10.3 to +10.1 ps. The top tree has 92 nets and 3.5 mm of wire,
+routed 31% on M6, 39% on M5, 26% on M4 and 3% on M7, against an estimate on
+M5 alone. The branches below the gates have 885 nets and 14.6 mm, over half
+on M2 and M3 at the pins of short leaves. Global routing dropped the rule of
+one net (GRT-0273 on clknet_0_u_capture.hint_clk); that branch moved by
+-20 ps like its neighbours. The spread grew by 53 ps because branches that
+had been balanced through long top nets of different lengths moved apart,
+the most in opposite directions at the two ends of the strip
+(u_viterbi gates -45 ps, u_search.u_scan_gate +33 ps).
+
 Open
 ----
 

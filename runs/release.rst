@@ -226,7 +226,11 @@ estimates) to 134.7 ps once routed and extracted. The tree is still the
 builder's and not the plan's trunk.
 
 make clock-report-final, run after make signoff in the same build folder,
-ran fill, merge and the final report again (5.6 minutes) before its
-report, although their inputs had not changed: the stage stamps did not
-keep the finish stage there. The figures above are from that second
-finish, which the sign-off run did not read.
+called the flow's finish target again before its report. That target merges
+the GDS on every call, since it depends on a target that is always out of
+date; fill and the final report were not run again. An earlier version of
+this record said that they were, from the flow's table of elapsed times,
+which lists every stage log in the folder, old ones included. The figures
+above are from the same database that the sign-off run read. The finish
+stage is now kept without calling the flow where its inputs are unchanged
+(flow/flow.mk).

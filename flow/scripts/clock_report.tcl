@@ -16,7 +16,7 @@ if {[info exists ::env(SPEF)]} {
     set parasitics "extracted"
 } else {
     source $platform/setRC.tcl
-    set_wire_rc -clock -layer M5
+    set_wire_rc -clock -layer M6
     estimate_parasitics -placement
     set parasitics "placement estimates"
 }
@@ -76,4 +76,49 @@ dict for {name slews} $over {
     set away [expr {(abs([lindex $driver 0] - $centre_x) + abs([lindex $driver 1] - $centre_y)) / double($dbu)}]
     puts [format "%s   %s %d sinks, worst %.1f ps, driver %.1f um from their centre" $corner $name \
         [llength $sinks] [tcl::mathfunc::max {*}$slews] $away]
+}
+
+if {[info exists ::env(CLOCK_TABLE)]} {
+    source [file join [file dirname [info script]] clock_branches.tcl]
+    write_clock_table $::env(CLOCK_TABLE)
+}
+
+# clock nets by tree level, and how many carry a non-default rule
+set levels {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        set level port
+    } else {
+        set inst [$driver getInst]
+        set name [$inst getName]
+        if {[regexp {^clock_(root|centre|half|tap|subtap|free|delay)} $name -> level]} {
+        } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+            set level gate
+        } elseif {[string match clkbuf* $name] || [string match *_split_* $name]} {
+            set level branch
+        } elseif {[string match sram_* $name]} {
+            set level sram
+        } else {
+            set level other
+        }
+    }
+    dict incr levels "$level nets"
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        dict incr levels "$level ruled"
+    }
+}
+foreach level {port root centre half tap subtap delay free gate branch sram other} {
+    if {[dict exists $levels "$level nets"]} {
+        set ruled [expr {[dict exists $levels "$level ruled"] ? [dict get $levels "$level ruled"] : 0}]
+        puts [format "%s clock nets %s %d, %d with a non-default rule" $corner $level [dict get $levels "$level nets"] $ruled]
+    }
 }

@@ -14,7 +14,7 @@ read_db $::env(ODB)
 read_sdc flow/sdc/smr.sdc
 source $platform/setRC.tcl
 if {$::clock_tree_built} {
-    set_wire_rc -clock -layer M5
+    set_wire_rc -clock -layer M6
 }
 estimate_parasitics -placement
 

@@ -100,9 +100,10 @@ flops and 15,049.4 um2 with the SRAMs, 53.2% of the core.
   hand-off views are built by make handoff and never committed.
 - Placed cells are 43,999, below the plan's 50,000, mostly because hold
   repair adds 2,138 buffers where it added 4,681 in the first run.
-- make clock-report-final, run after make signoff in the same build
-  folder, ran fill, merge and the final report again although their inputs
-  had not changed (runs/release.rst).
+- In release 1.0, make clock-report-final run after make signoff in the
+  same build folder merged the GDS again, because the flow's finish target
+  always does; fill and the final report were not rerun, as an earlier
+  version of this list said (runs/release.rst).
 - Some tables of doc/integration.rst come from earlier runs, as each
   table says.
 
