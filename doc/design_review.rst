@@ -29,7 +29,7 @@ First review
      - serious
      - A core reset during a stalled drain leaves the link's gate closed, so ldpc_valid and the data survive the reset.
      - Every clock gate enable of a register group with a reset includes its domain's synchronous reset. Holding registers without a reset open their gates only for their loads.
-     - bench reset_core (reset in detection and during a stalled drain); four-state reset simulation (not built yet)
+     - bench reset_core (reset in detection and during a stalled drain); make reset-sim (four-state, on the RTL), passed in the release run with no unknown control output after either reset
    * - R3
      - serious
      - Fragment edges read words that this capture never wrote, and the last decision word is partial.
@@ -54,17 +54,17 @@ First review
      - serious
      - Clock gates on port paths break the clock window at the port registers.
      - Ports are registered in free-running flops, and gate enables use the registered copies.
-     - floorplan check script (ungated port flops); sign-off clocks check (not run until the clock tree is built)
+     - make check-floorplan-final (ports meet free-running flops only, 149 cells), passed in the release run; signoff clocks, passed in the release run with a port skew of 32.2 ps (limit 50 ps) at SS over the 85 core_clk port registers
    * - R8
      - minor
      - apb_irq crossed unsynchronized.
      - Two-stage synchronizer. The fall after a clear is bounded at three apb_clk cycles after the write's PREADY.
-     - bench interrupt; sign-off crossings (not run until layout)
+     - bench interrupt; signoff crossings, 10 of 10 passed in the release run, with u_control.irq_level listed as a synchronizer crossing
    * - R9
      - minor
      - SRAM read data is valid for one cycle only.
      - Every read word is registered in the cycle after the read.
-     - gate simulation (not run until layout)
+     - signoff gatesim, 24 of 24 passed in the release run (the twelve bench runs on the synthesized and on the final netlist, with an SRAM model whose read data is unknown after one cycle)
    * - R10
      - minor
      - Loop filter gains as multipliers do not fit a cycle.
@@ -152,3 +152,70 @@ on the database after the clock tree step.
      - The document did not say whether 4:1 and 53% name the core or the die. They hold for the core (4.01, 53.2%) and not for the die (3.86, 50.0%).
      - The floorplan document names the core.
      - make floorplan
+
+Review of the clock tree plan
+-----------------------------
+
+The clock tree plan of doc/floorplan.rst (Clocking) was reviewed against the
+requirements alone, by working cases through it: a register at the east end
+against one at the west end, the smallest and the largest gated branch, an
+SRAM read and write path, and the shift mode at FF. The figures in the
+failing cases are the review's own estimates from the plan and the cell
+library, not measurements. Each fix is in the clock tree hooks and in the
+plan; the covering run is named in the last column and its figures are in
+runs/clock_tree.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - serious
+     - A BUFx2 delay buffer moves a branch by about 19 ps at SS. With a tolerance of 5 ps a branch can stay up to 14 ps off the target, which takes most of the 15 ps that the budget gives the balancing step.
+     - A trim step sizes the buffer that drives each branch still more than 2 ps off among BUFx2, BUFx3, BUFx4, BUFx4f and BUFx6f, and adds one where a branch is 10 ps or more early without one (FLW-0950).
+     - make cts (FLW-0950 line); make clock-report and clock-report-final (spread at SS)
+   * - C2
+     - serious
+     - The taps were sized before the level step moved the large gates onto them. A tap made BUFx2 then drives gates with over 400 registers below them: about 11 ps later and 80 ps of slew at the gate inputs.
+     - The level step comes first and the taps are sized after it, with the moved heads among their loads, and no smaller than BUFx4.
+     - make cts (FLW-0947 and FLW-0946 lines); signoff clocks (clock slew at TT)
+   * - C3
+     - serious, if chains mix clocks
+     - A scan chain that passes from core_clk flops to apb_clk flops would shift across two trees that are not balanced against each other, and miss hold at FF in shift mode.
+     - None needed: the chains stay within one clock (0 to 6 on core_clk, 7 on apb_clk). The plan now says so.
+     - scan stitch (FLW-0923 lines, one clock a chain); signoff hold in the shift mode
+   * - C4
+     - minor
+     - A gate copy with a few registers in another channel has about 30 ps of own latency against about 150 ps for the largest branches, and needs four or more BUFx2 to meet them: some 400 buffers and 0.6 mW for all such copies.
+     - A gate is copied into another channel only for 16 registers or more there; fewer stay on the gate. Splitting the largest gates into copies with one builder level less was not done.
+     - make cts (FLW-0940 and FLW-0945 lines); clock power split
+   * - C5
+     - minor
+     - The branches do not all have the same number of levels, and the balance is made at SS only. The plan claimed the same balance at every corner; about 9 ps of drift at FF is to be expected.
+     - The claim is removed. The clock report gives the spread at SS, TT and FF.
+     - make clock-report-final (FF spread)
+   * - C6
+     - minor
+     - The SRAM lead shrinks from the slow to the fast corner (about 25 to 12 ps estimated for a 35 ps aim), where the SRAM's 50 ps input hold is hardest to meet.
+     - The window is moved to 90 to 130 ps at SS, aiming at 110, which gives about 65 ps at FF; the first tree showed that a 20 ps lead at FF sends most write data inputs to hold repair, and that the SRAM paths have room for the larger lead (doc/floorplan.rst, SRAM clocks). The clock report gives each SRAM's offset at FF. Setting each SRAM's lead against its own driving registers was not done.
+     - make clock-report-final (SRAM offsets at SS and FF); hold buffers at the SRAM inputs
+   * - C7
+     - minor
+     - The plan gave the rule to the tap nets, but a tap net that drives a moved gate has a gate among its loads and lost the rule by the plan's own condition.
+     - The rule now goes on every clock net that reaches only buffers and clock gates, on M4 to M7 only.
+     - make cts (FLW-0948 line); clock report, ruled nets by level
+   * - C8
+     - minor
+     - A BUFx4 driving the SRAM clock pin gave an estimated 54.5 ps of slew at TT.
+     - A BUFx6f drives the pin, and the delay buffers go ahead of it.
+     - signoff clocks (clock slew at TT)
+   * - C9
+     - text
+     - The plan said that only the S3-D0 tap is early, that no half net is over 95 um, and that the west and east halves drive three and four taps.
+     - Corrected: the plan says that which taps are early follows from the placed tree (in the first build W, S1-S2, S3-D0, D0-D1 and E), that the west and east halves drive four and three taps, and gives the half net lengths from the floorplan's channel centres (west 112 um).
+     - doc/floorplan.rst (Clocking)

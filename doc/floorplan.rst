@@ -88,39 +88,210 @@ tracks at x = 183 to 187 um, partly over D0.
 Power grid
 ----------
 
-Standard cells get M1 and M2 rails, vertical M5 straps at a 5.4 um pitch,
-and a mesh of horizontal M8 (10.8 um pitch) and vertical M9 (21.6 um pitch),
-whose M9 straps are the block's supply pins. The upright SRAMs carry their
-M4 supply stripes horizontally, so a macro grid crosses them with vertical M5
-straps at a 2.16 um pitch and joins those to the M8 mesh. This replaces the
-M6 straps of the plan, which were drawn for turned SRAMs. Signals use M1 to
-M7 only. With each SRAM at 3 mW and the grid fed from its M9 pins, the
-static drop of the first full run is 0.82% (5.74 mV), against 3% per rail.
-Its M8 straps of 0.8 um leave M6 pads at the M5 to M8 via stacks that are
-taller than the 0.64 um that M6 allows, so the straps are to be narrowed.
+Standard cells get M1 and M2 rails 0.018 um wide along every row, vertical
+M5 straps, and a mesh of horizontal M8 and vertical M9 straps. Every strap
+layer carries VDD and VSS as a pair, and the pitch below is from one pair to
+the next. The M9 straps are the block's supply pins, 16 for each net. Signals
+use M1 to M7 only.
+
+=====================  ==========  ==========  ============  ==========
+Straps                 Direction   Width (um)  Spacing (um)  Pitch (um)
+=====================  ==========  ==========  ============  ==========
+M5                     vertical    0.12        0.072         5.4
+M8                     horizontal  0.544       0.4           10.8
+M9                     vertical    1.6         0.8           21.6
+M5 over each SRAM      vertical    0.12        0.072         2.16
+=====================  ==========  ==========  ============  ==========
+
+The upright SRAMs carry their M4 supply stripes horizontally, so a macro
+grid lays M5 straps at a 2.16 um pitch over each SRAM, across every stripe,
+and joins them to the M8 mesh. The standard cell straps stay 2 um clear of
+every SRAM. This replaces the M6 straps of the plan, which were drawn for
+turned SRAMs. The rails reach the M5 straps through V2 to V4 stacks, and
+the M5 straps reach M8 through V5 to V7 stacks.
+
+The M8 straps are 0.544 um wide (17 x 32 nm), because every M5 to M8 stack
+leaves an M6 pad as tall as the M8 strap. The DRC deck allows M6 at most
+0.64 um wide (M6.W.2) and no even multiple of 32 nm (M6.W.3). The 0.8 um
+straps of the first full run left 263 markers of M6.W.2.
+
+The grid script sets the cut pitch of the M5 to M8 and M8 to M9 via arrays
+itself, since the deck asks more space between V6 cuts (45 nm) than the
+tech LEF does (34 nm). The grid of the release run has these arrays:
+
+=======  ========  ==========  ==============  ==========  =================================
+Via      Cut (nm)  Pitch (um)  Cuts per array  Space (nm)  Deck minimum
+=======  ========  ==========  ==============  ==========  =================================
+V5       24 x 32   0.078       7               46          33 nm (V5.S.1-2-3)
+V6, V7   32 x 32   0.078       7               46          45 nm (V6.S.1-2-3, V7.S.1-2-3)
+V8       40 x 40   0.114       5 x 14          74          57 nm (V8.S.1-2)
+=======  ========  ==========  ==============  ==========  =================================
+
+The release run of commit 991bddb (record Release 1.0 run in runs/) gives a
+worst static IR drop of 0.95% (6.63 mV) on VSS and 0.84% (5.89 mV) on VDD
+at 0.7 V, against the specification's limit of 3% per rail (signoff ir). The
+grid is fed from its M9 pins, and each SRAM is taken at 3 mW. The figures
+are estimates, because that SRAM power is assumed and not taken from a
+model of the SRAM.
 
 Clocking
 --------
 
-core_clk enters on the west edge at mid height and apb_clk on the west edge.
-Flops and clock buffers are LVT, and the tree is built of BUFx12 with its
-wires estimated on M5.
+core_clk enters on the west edge at mid height and apb_clk on the west
+edge. Flops and clock buffers are LVT. Every register and SRAM of core_clk
+is reached through the same levels of the tree, which is built in two
+parts. The top tree, from the pin to the branch heads, is drawn by the
+clock tree hooks (flow/scripts/clock_tree_pre.tcl and clock_tree_post.tcl)
+from the positions of the SRAMs and the registers. The tree builder then
+builds only the branches below the heads, and the post-tree hook balances
+the branches against each other with delay buffers.
 
-Nearly every register sits behind one of the 116 clock gates. The tree
-builder roots core_clk in the middle of the band, balances a tree to the
-115 gates on core_clk against a small tree for the 139 ungated registers,
-and builds a tree below each gate. This is the builder's own structure, not
-the trunk along the band that the plan names, and the skew between gated
-branches is what the hold repair of the scan paths pays for.
+Top tree
+~~~~~~~~
 
-The SRAM clock pins are taken off core_clk before the tree is built, so
-that they do not form a tree of their own. Afterwards each SRAM gets a
-buffer beside its clock pin, fed from the nearest ungated tree buffer that
-is at least 60 ps ahead of the register mean, with more buffers in series
-until the SRAM is clocked 20 to 50 ps ahead of that mean. The small lead
-eases both the 50 ps hold at the SRAM inputs and the SRAM read path.
+The seven SRAMs stand across the whole core, so the logic lies in eight
+channels between them (W, S0-S1, S1-S2, S2-S3, S3-D0, D0-D1, D1-S4 and E,
+west to east). The top tree crosses the SRAMs at mid height on M6, which
+the SRAMs leave free, and has one tap in every channel.
+
+================  ==========  ==============================================
+Level             Cell        Place and loads
+================  ==========  ==============================================
+root              BUFx24      at the core_clk pin; drives 165 um to the centre
+centre            BUFx24      S3-D0 channel, mid height; drives the three halves
+halves            BUFx16f     west in S1-S2, centre in S3-D0, east in D1-S4
+taps              BUFx16f     one a channel, mid height; west half feeds W to
+                              S2-S3, centre half S3-D0, east half D0-D1 to E
+sub-taps          BUFx12      one for every twelve branch heads of a channel,
+                              at the mean height of its heads
+================  ==========  ==============================================
+
+Each half buffer stands in the channel that is nearest the middle of its
+taps: the west half in S1-S2 drives four taps (W to S2-S3), the east half in
+D1-S4 three (D0-D1 to E). By the channel centres of the floorplan, the west
+half net spans 112 um with its farthest tap 74 um from the buffer, the east
+half net 110 um with 59 um, and the centre net 176 um with 95 um. The
+centre channel has a half buffer of its own with one tap, so that every tap
+is the fourth buffer from the pin. A tap drives the sub-taps of its channel
+and the branch heads moved up by the level step (Balancing), so no net above
+the branch heads reaches across a channel with many loads. The SRAM clock
+pins lie on the SRAMs' top edges, 42 um above the taps.
+
+Branch heads
+~~~~~~~~~~~~
+
+The branch heads are the clock gates and, for the registers on no gate, one
+BUFx4 in each channel that holds such registers. A clock gate stands at the
+centroid of its registers in the channel that holds most of them. Where 16 or
+more of a gate's registers lie in another channel, the gate is copied into
+that channel with the same enable and test enable, so that large gated
+branches do not cross an SRAM. Fewer registers stay on the gate and the
+builder reaches them across the SRAM: a copy with a handful of registers has
+a latency of about 30 ps against about 150 ps for the largest branches and
+would need four or more delay buffers to meet them. Each head hangs on the
+sub-tap of its channel that is nearest to it.
+
+The tree builder builds one tree below each head, in clusters of at most 16
+registers within 20 um, with BUFx12. The post-tree hook then splits leaves
+that still span more than 40 um and moves leaf buffers that stand more than
+10 um from their registers, without adding a level, as before.
+
+Balancing
+~~~~~~~~~
+
+Branches are balanced in four steps on placement estimates at SS, in this
+order.
+
+#. Levels. A branch's own latency runs from its head's clock input to the
+   middle of its registers' arrivals. It is about 30 ps for a gate with a few
+   registers and 150 ps for the largest gates, whose builder trees have a
+   level more. A branch whose latency is within one sub-tap delay of the
+   slowest is moved from its sub-tap onto the tap of its channel, which takes
+   one buffer out of its path.
+#. Taps. With the moved heads on them, a tap whose loads switch more than
+   5 ps before the latest tap's is given the smaller buffer that brings it
+   nearest, down to BUFx4, whose slew at the tap's loads stays within the
+   limit. Which taps are early follows from the placed tree, not from
+   the plan: in the first build of this tree the W, S1-S2, S3-D0, D0-D1
+   and E taps were early by 6 to 30 ps (runs/clock_tree.rst). The levels
+   are moved first so that no head is hung on a tap after it was made
+   smaller.
+#. Delay. Every other branch gets BUFx2 delay buffers in series after its
+   head, until the middle of its registers' arrivals is within half a step
+   and the tolerance (8 + 5 ps) of the latest branch. Behind a clock gate
+   these buffers toggle only while the gate is open.
+#. Trim. A BUFx2 moves a branch by 16 to 19 ps, too coarse for the budget
+   below. Each branch still more than 2 ps off gets the buffer that drives
+   its branch sized among BUFx2, BUFx3, BUFx4, BUFx4f and BUFx6f, whichever
+   brings it nearest; a branch 10 ps or more early without one gets one
+   first.
+
+The register spread of the whole clock is then about the width of the
+widest branch plus what the trim leaves. Balancing is done at SS only. The
+branches do not all have the same number of levels, and cell and wire delay
+scale differently between corners, so the spread at TT and FF is not held
+by construction: make clock-report gives it at each corner. The budget at SS, routed and
+extracted, is 60 ps: 15 ps for the widest branch, 15 ps for the balancing
+step and tolerance, and 30 ps for the change from placement estimates to
+the routed tree. In release 1.0 that change was -41 to +33 ps for single
+branches, almost all of it above the clock gates on the builder's long top
+nets. The top tree here has few long nets, each between two buffers and on
+a known layer.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM clock pin hangs on the tap of the channel that its pins face,
+through BUFx2 delay buffers in series and a BUFx6f beside the pin, which
+drives the pin so that its slew stays low. The chain is sized until the
+SRAM is clocked 90 to 130 ps ahead of the register mean at SS, aiming at
+110 ps. The lead shrinks with the whole tree, to about 0.6 of itself at FF,
+so 110 ps at SS gives about 65 ps at FF. The lead eases the SRAM's input hold of 50 ps at each
+of its 138 inputs, which the SRAM asks at every corner, and it also
+shortens the SRAM read path. The write path into the SRAM loses the same
+lead.
+
+The write data inputs come straight from registers. With a lead of 40 ps at
+SS (20 ps at FF), 501 of the 896 write data inputs fell short of the repair
+target at FF after the tree, by 27 ps on average, and would have taken about
+a thousand hold buffers; a lead 50 ps larger at FF leaves none short (runs/hold.rst).
+At that tree the SRAM inputs had 338 ps or more of setup slack at SS and
+the read data 160 ps of hold slack at FF (placement estimates), so the
+larger lead costs no path its limit. The window was first drawn at 20 to 50
+ps, and was moved for this reason after the first tree was built.
+
+Layers and rules
+~~~~~~~~~~~~~~~~
+
+Clock nets are estimated on M6, the layer that the long top nets take over
+the SRAMs. Every clock net that reaches only buffers and clock gates, the top
+tree, the sub-tap nets, the upper levels of the builder's branches and the
+SRAM chains up to the last buffer, carries a rule of double spacing on M4 to
+M7 with the default width, so that its estimate keeps the layer's resistance.
+No pin is reached on M4 or above, so the router can meet the rule at every
+pin. The leaf nets, which reach registers and SRAM clock pins, keep the
+default rule. In release 1.0 the builder's own rule doubled the spacing on
+M1 to M3 as well, and the router, reading its own pin vias on those layers
+back, marked 830 spacing violations on unchanged nets, so the ECO stage took
+the rules off for its route. The rules now stay on in the ECO route, and
+the clock report lists the ruled nets by level in the final database.
+
+apb_clk
+~~~~~~~
 
 apb_clk has its own tree at the west end, where the APB bridge and the
-register block are placed. Insertion delay and spread at both clocks, and
-each SRAM's offset from the register mean, are written by the clock tree
-step to reports/4_clock_tree.rpt.
+register block are placed. The tree builder builds it unchanged.
+
+Scan shift stays inside one clock: chains 0 to 6 hold core_clk flops and
+chain 7 the apb_clk flops (flow/scripts/scan_stitch.tcl), so no shift path
+crosses between the two trees. Shift hold at FF depends on the core_clk
+arrivals of flops that neighbour each other on a chain, which the FF spread
+of the clock report bounds.
+
+Reports
+~~~~~~~
+
+The clock tree step writes the insertion delay and spread of both clocks
+and each SRAM's offset from the register mean to reports/4_clock_tree.rpt.
+make clock-report gives the same at SS, TT and FF after the tree, and make
+clock-report-final on the routed and extracted database.

@@ -272,3 +272,53 @@ after the tree with placement estimates and 134.7 ps once routed and
 extracted, and skew between gated branches still costs hold buffers
 (runs/hold.rst). A trunk of own buffers with the gated branches balanced
 to it was not tried.
+
+Release 1.1 tree
+----------------
+
+The tree of the plan (doc/floorplan.rst, Clocking), built by the clock tree
+hooks on the placed database of the release RTL and floorplan, at 8 threads.
+Figures are from the tree step's log (FLW messages) and from make
+clock-report on 4_cts.odb, placement estimates with clock wires on M6.
+
+Structure. 115 core_clk gates give 125 gated branches: 10 gates have 16 or
+more registers in a second channel and are copied there, and 295 registers
+stay on a gate in another channel. With six free-register heads that makes
+131 branch heads under 15 sub-taps and 8 taps. The builder built 831 BUFx12
+below the heads. The leaf step split 49 leaf nets and moved 42 leaf buffers.
+
+Balancing, in the order of the plan:
+
+- Levels: branch latency from the head's input to its registers' middle
+  was 28.8 to 154.6 ps, a sub-tap 38.8 ps; 24 branches were moved onto
+  their taps.
+- Taps: W 5.9 ps early (BUFx8, within 0.3 ps), S1-S2 10.4 (BUFx8, 0.4),
+  S3-D0 29.7 (BUFx4, 9.8 ps left), D0-D1 8.9 (BUFx8, 2.8), E 10.1 (BUFx4,
+  1.8).
+- Delay: target 399.1 ps; 255, 55 and 1 BUFx2 in three rounds and one
+  more in the trim, 312 in all; widest branch 12.3 ps.
+- Trim: 103 branch pads sized (BUFx4 65, BUFx6f 25, BUFx3 9, BUFx2 3,
+  BUFx4f 1).
+- SRAMs: one BUFx2 ahead of each BUFx6f, leads 113.4 to 118.5 ps at SS.
+
+Rules: 665 nets carry the clock_top rule, by driver: root 1, centre 1,
+half 3, tap 8, sub-tap 15, free-register head 6, gate 126, builder 187,
+delay buffer 311, SRAM chain 7. The 832 builder nets without it and the 42
+SRAM chain nets without it are leaf nets.
+
+After the tree, placement estimates (make clock-report)::
+
+   corner  core_clk min / mean / max   spread   SRAM lead      worst clock slew
+   SS      390.3 / 401.7 / 413.7       23.4     113.4-118.6    43.8
+   TT      284.6 / 299.7 / 311.5       26.9      80.5-83.9     29.6
+   FF      224.3 / 241.3 / 254.6       30.3      61.6-63.7     22.1
+
+The spread is 23.4 ps against 81.7 ps after the release tree. It grows at
+TT and FF, as the plan expects, since balance is made at SS. Hold repair at
+the tree step inserted 610 buffers at 446 endpoints (release: 1,507); the
+larger SRAM lead made most of the difference (runs/hold.rst).
+
+A build with clusters of 24 registers (CTS_CLUSTER_SIZE = 24), same
+scripts, 6 threads, gave 792 builder buffers, 289 delay buffers, a spread
+of 32.4 ps at SS and 615 hold buffers; it is routed beside the main build
+for its power.

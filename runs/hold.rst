@@ -81,3 +81,37 @@ run's 939. The closure run's hold miss is the routed database before the
 ECO stage (runs/closure.rst). The release run's final figure includes the
 one hold buffer that its ECO stage added (2,137 in the first step,
 runs/release.rst).
+
+Release 1.1 tree
+----------------
+
+Endpoints short of the repair target at FF, func mode, on the database
+after the tree and before repair (4_1_tree.odb), placement estimates. The
+target is the hold margin of 10 ps, and 24 ps more at the SRAM inputs (the
+release's SRAM 1% point, below). The first build of the tree had the SRAMs
+40 ps ahead of the register mean at SS and 20 ps at FF; the second, 110 ps
+and 62 ps (doc/floorplan.rst, SRAM clocks). Nothing else differs.
+
+=================  =========  =====================  =====================
+Endpoint           Endpoints  Short, lead 20 ps FF   Short, lead 62 ps FF
+=================  =========  =====================  =====================
+data input         5,816      205 (10.7 ps mean)     205 (10.7 ps mean)
+scan input         5,699      182 (7.1)              182 (7.1)
+SRAM write data    896        501 (27.1)             58 (0.8)
+SRAM address       56         32 (11.9)              0
+SRAM write enable  7          1 (4.7)                0
+=================  =========  =====================  =====================
+
+Repair at the tree inserted 1,283 hold buffers in the first build and 610
+(at 446 endpoints) in the second (RSZ-0032), against 1,507 in release 1.0.
+
+The margins of this tree come from release 1.0's measured change, from
+4_cts.odb (placement estimates, clock wires on M6) to 6_final.odb with its
+SPEF, at FF, by flow/scripts/hold_slack.tcl and tools/hold_change.py (make
+hold-change): 1% points of -8.2 ps at scan inputs,
+-37.8 ps at data inputs (worst -101.7 ps) and -23.6 ps at SRAM inputs. The
+release tree's long builder nets moved by up to 45 ps once routed
+(runs/clock_tree.rst), which a drawn top tree should not repeat, so the
+data margin stays at 10 ps and the ECO stage repairs the tail on extracted
+parasitics. The change for the 1.1 tree is measured on its own routed build
+and sets the margins of the release.

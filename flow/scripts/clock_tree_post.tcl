@@ -1,25 +1,5 @@
-global sram_clock_pins
+global sram_clock_pins clock_taps clock_channels clock_top_nets
 set block [ord::get_db_block]
-
-# true where a clock net is reached from its port through buffers alone, with no clock gate between
-proc ungated_from {net root} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        if {[$net getName] eq $root && [llength [$net getBTerms]] > 0} {
-            return 1
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            return 0
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    return 0
-}
 
 source [file join [file dirname [info script]] clock_arrivals.tcl]
 
@@ -200,96 +180,422 @@ utl::info FLW 928 "clock tree: $split leaf nets split, $moved leaf buffers moved
 detailed_placement
 estimate_parasitics -placement
 
-# The registers sit mostly behind clock gates, and the few ungated ones are clocked late. Each sram
-# gets a buffer of its own beside its clock pin, fed from the nearest ungated tree buffer that is
-# early enough, and more buffers in series until it is clocked 20 to 50 ps ahead of the register
-# mean, which eases the sram's input hold and its read path.
-set register_mean [lindex [register_mean core_clk] 0]
-set clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set sram_buffers {}
-foreach entry $sram_clock_pins {
-    lassign $entry clock_pin root
-    set sram [$clock_pin getInst]
-    lassign [$clock_pin getAvgXY] found pin_x pin_y
-    set best ""
-    foreach inst [$block getInsts] {
-        if {![string match clkbuf* [$inst getName]]} {
-            continue
-        }
-        if {![ungated_from [[$inst findITerm Y] getNet] $root]} {
-            continue
-        }
-        if {[rise_arrival [get_pins [$inst getName]/Y]] > $register_mean - 60.0} {
-            continue
-        }
-        lassign [$inst getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
-        }
+# sta pin of an odb pin
+proc sta_pin {iterm} {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        utl::error FLW 942 "clock tree: no timing pin $name"
     }
-    if {$best eq ""} {
-        utl::error FLW 921 "clock tree: no early ungated buffer of $root for [$sram getName]"
-    }
-    set name "sram_clock_[string map {. _} [$sram getName]]"
-    set buffer [odb::dbInst_create $block $clock_buffer ${name}_buffer_0]
-    set net [odb::dbNet_create $block ${name}_0]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm Y] getNet]
-    [$buffer findITerm Y] connect $net
-    $clock_pin connect $net
-    set outline [$sram getBBox]
-    if {$pin_x - [$outline xMin] < [$outline xMax] - $pin_x} {
-        set buffer_x [expr {[$outline xMin] - 3000}]
-    } else {
-        set buffer_x [expr {[$outline xMax] + 2000}]
-    }
-    $buffer setLocation $buffer_x $pin_y
-    $buffer setPlacementStatus PLACED
-    dict set sram_buffers [$sram getName] [list $buffer $net $name]
-    utl::info FLW 922 [format "clock tree: %s clk fed from %s, %.1f um away" [$sram getName] [$best getName] \
-        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    return $pin
 }
-detailed_placement
+
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# register clock pins below a clock net, through the tree's buffers and inverters
+proc registers_below {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master]} {
+            lappend pins [sta_pin $iterm]
+        } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+            set output [output_of $inst]
+            if {$output ne "" && [$output getNet] ne "NULL"} {
+                lappend pins {*}[registers_below [$output getNet]]
+            }
+        }
+    }
+    return $pins
+}
+
+proc pin_mean {pins} {
+    set arrivals [lmap pin $pins {rise_arrival $pin}]
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc branch_window {registers} {
+    set arrivals [lmap pin $registers {rise_arrival $pin}]
+    return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+proc load_pins {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [sta_pin $iterm]
+        }
+    }
+    return $loads
+}
+
+# one delay buffer in front of some pins, beside a cell
+proc add_delay {loads near} {
+    global delay_cell delays
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$near getLocation] x y
+    incr delays
+    insert_buffer -buffer_cell $delay_cell -load_pins $loads \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clock_delay_$delays -net_name clock_delay_$delays
+}
+
+global delay_cell delays
+set delay_cell BUFx2_ASAP7_75t_L
+set delays 0
+set tolerance 5.0
+
+# driver instance of a net
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# branch heads are the clock gates and free buffers on the sub-taps
+set branches {}
+foreach net [$block getNets] {
+    if {![string match clock_subtap_* [$net getName]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set head [$iterm getInst]
+        set output [output_of $head]
+        set registers [registers_below [$output getNet]]
+        if {[llength $registers] > 0} {
+            lappend branches [list $head $iterm $output $registers]
+        }
+    }
+}
+
+# Branches whose own latency, from the head's clock input to the middle of its registers, is within
+# a sub-tap's delay of the slowest move up onto the tap of their channel. The large branches, whose
+# builder trees have a level more, then end near the small ones. This comes before the taps are
+# sized, so that each tap is sized with the heads that it drives.
+report_worst_slack -max
+set latencies {}
+set subtap_delays {}
+foreach branch $branches {
+    lassign $branch head input output registers
+    lassign [branch_window $registers] low high
+    lappend latencies [expr {($low + $high) / 2 - [rise_arrival [sta_pin $input]]}]
+    set subtap [driver_of [$input getNet]]
+    lappend subtap_delays [expr {[rise_arrival [sta_pin [$subtap findITerm Y]]] - [rise_arrival [sta_pin [$subtap findITerm A]]]}]
+}
+set slowest [tcl::mathfunc::max {*}$latencies]
+set stage [expr {[tcl::mathop::+ {*}$subtap_delays] / [llength $subtap_delays]}]
+set raised 0
+foreach branch $branches latency $latencies {
+    lassign $branch head input output registers
+    if {$latency <= $slowest - $stage} {
+        continue
+    }
+    set subtap [driver_of [$input getNet]]
+    set tap_net [[$subtap findITerm A] getNet]
+    $input disconnect
+    $input connect $tap_net
+    incr raised
+}
+utl::info FLW 947 [format "clock tree: branch latency %.1f to %.1f ps, sub-tap %.1f ps, %d branches moved onto the taps" \
+    [tcl::mathfunc::min {*}$latencies] $slowest $stage $raised]
 estimate_parasitics -placement
 
-set sram_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "name == clk"]
-for {set round 1} {$round < 4} {incr round} {
-    set mean [lindex [register_mean core_clk] 0]
+# The taps are balanced next, so that every channel's sub-taps switch together. A tap whose loads
+# are reached earlier than the latest tap's by more than the tolerance gets the smaller buffer that
+# brings it nearest, down to BUFx4, whose slew at the tap's loads stays under the limit; what is
+# left goes to the branch delay buffers below.
+set taps {}
+dict for {channel tap_net} $clock_taps {
+    lappend taps [list [driver_of $tap_net] [load_pins $tap_net]]
+}
+report_worst_slack -max
+set means [lmap entry $taps {pin_mean [lindex $entry 1]}]
+set latest [tcl::mathfunc::max {*}$means]
+set resized 0
+foreach entry $taps mean $means {
+    lassign $entry tap loads
+    if {$latest - $mean <= $tolerance} {
+        continue
+    }
+    set best [$tap getMaster]
+    set best_error [expr {$latest - $mean}]
+    foreach size {12 8 6f 4} {
+        $tap swapMaster [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_L]
+        estimate_parasitics -placement
+        report_worst_slack -max
+        set error [expr {abs($latest - [pin_mean $loads])}]
+        if {$error < $best_error} {
+            set best [$tap getMaster]
+            set best_error $error
+        }
+    }
+    $tap swapMaster $best
+    estimate_parasitics -placement
+    incr resized
+    utl::info FLW 946 [format "clock tree: %s %.1f ps early, now %s within %.1f ps" [$tap getName] \
+        [expr {$latest - $mean}] [$best getName] $best_error]
+}
+
+# Each head then gets buffers in series after its output until the middle of its registers'
+# arrivals meets the latest branch's, so that the whole clock spreads little more than its widest
+# branch. Behind a gate the delay buffers toggle only while the gate is open.
+set target ""
+set step 16.0
+for {set round 1} {$round <= 6} {incr round} {
+    report_worst_slack -max
+    set middles {}
+    set widest 0.0
+    foreach branch $branches {
+        lassign [branch_window [lindex $branch 3]] low high
+        lappend middles [expr {($low + $high) / 2}]
+        set widest [expr {max($widest, $high - $low)}]
+    }
+    if {$target eq ""} {
+        set target [tcl::mathfunc::max {*}$middles]
+    }
     set added 0
-    foreach pin $sram_pins {
-        set sram [[sta::sta_to_db_pin $pin] getInst]
-        set early [expr {$mean - [rise_arrival $pin]}]
-        if {$early < 50.0} {
+    set late 0
+    foreach branch $branches middle $middles {
+        set deficit [expr {$target - $middle}]
+        if {$deficit < -$tolerance} {
+            incr late
+        }
+        if {$deficit <= $step / 2 + $tolerance} {
             continue
         }
-        lassign [dict get $sram_buffers [$sram getName]] buffer net name
-        set clock_pin [$sram findITerm clk]
-        set extra [odb::dbInst_create $block $clock_buffer ${name}_buffer_$round]
-        set extra_net [odb::dbNet_create $block ${name}_$round]
-        $extra_net setSigType CLOCK
-        $clock_pin disconnect
-        [$extra findITerm A] connect $net
-        [$extra findITerm Y] connect $extra_net
-        $clock_pin connect $extra_net
-        lassign [$buffer getLocation] x y
-        $extra setLocation $x [expr {$y + 270 * $round}]
-        $extra setPlacementStatus PLACED
-        dict set sram_buffers [$sram getName] [list $extra $extra_net $name]
-        utl::info FLW 925 [format "clock tree: %s %.1f ps ahead of the register mean, buffer %d added" \
-            [$sram getName] $early $round]
-        incr added
+        lassign $branch head input output registers
+        set count [expr {$round == 1 ? max(1, int($deficit / $step - 0.5)) : 1}]
+        for {set index 0} {$index < $count} {incr index} {
+            add_delay [load_pins [$output getNet]] $head
+            incr added
+        }
     }
+    utl::info FLW 944 [format "clock tree: balance round %d, target %.1f ps, widest branch %.1f ps, %d late, %d delay buffers added" \
+        $round $target $widest $late $added]
     if {$added == 0} {
         break
     }
     detailed_placement
     estimate_parasitics -placement
 }
+
+# A BUFx2 pad moves a branch by about its step, which leaves up to half a step. Each branch that is
+# still off by more than two ps gets its last pad, the one that drives the branch, sized: every
+# candidate size is tried on all such pads at once, since a pad changes only its own branch, and each
+# pad keeps the size that brings its branch nearest the target. A branch early by ten ps or more
+# without a pad gets one first.
+report_worst_slack -max
+set trims {}
+foreach branch $branches {
+    lassign $branch head input output registers
+    lassign [branch_window $registers] low high
+    set deficit [expr {$target - ($low + $high) / 2}]
+    if {abs($deficit) <= 2.0} {
+        continue
+    }
+    set net [$output getNet]
+    set last ""
+    while {1} {
+        set loads [$net getITerms]
+        set next ""
+        foreach iterm $loads {
+            if {![$iterm isOutputSignal] && [string match clock_delay_* [[$iterm getInst] getName]]} {
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq ""} {
+            break
+        }
+        set last $next
+        set net [[output_of $next] getNet]
+    }
+    if {$last eq "" && $deficit >= 10.0} {
+        add_delay [load_pins [$output getNet]] $head
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isOutputSignal]} {
+                set last [$iterm getInst]
+            }
+        }
+    }
+    if {$last ne ""} {
+        lappend trims [list $last $registers [$last getMaster]]
+    }
+}
+if {[llength $trims] > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+    set trim_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+    set errors {}
+    foreach size $trim_sizes {
+        set master [[ord::get_db] findMaster $size]
+        foreach trim $trims {
+            [lindex $trim 0] swapMaster $master
+        }
+        estimate_parasitics -placement
+        report_worst_slack -max
+        foreach trim $trims {
+            lassign [branch_window [lindex $trim 1]] low high
+            dict lappend errors [[lindex $trim 0] getName] [expr {abs($target - ($low + $high) / 2)}]
+        }
+    }
+    set sized {}
+    foreach trim $trims {
+        set pad [lindex $trim 0]
+        set row [dict get $errors [$pad getName]]
+        set best [lsearch -exact $row [tcl::mathfunc::min {*}$row]]
+        $pad swapMaster [[ord::get_db] findMaster [lindex $trim_sizes $best]]
+        dict incr sized [lindex $trim_sizes $best]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    utl::info FLW 950 "clock tree: [llength $trims] branch pads sized for the last ps: $sized"
+}
+
+# Each sram hangs on the tap of the channel that its pins face, through buffers in series, until it
+# is clocked 90 to 130 ps ahead of the register mean at the slow corner, aiming at 110. The srams'
+# inputs need 50 ps of hold at every corner, and their write data comes straight from registers, so
+# at a lead of 20 ps at FF (40 at SS) over half of the write data inputs took hold buffers. The lead
+# shrinks to about 0.6 of itself at FF with the whole tree, so 110 at SS gives about 65 at FF. The
+# inputs' setup slack at SS was 338 ps or more and the hold slack from the read data 160 ps at FF
+# (placement estimates after the tree), which leaves room for the lead. A BUFx6f beside the clock
+# pin drives it, and the delay buffers go ahead of that one, so that the pin's slew stays that of
+# the BUFx6f.
+set sram_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set sram_chains {}
+foreach entry $sram_clock_pins {
+    lassign $entry clock_pin root
+    set sram [$clock_pin getInst]
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    set channel [channel_of $pin_x]
+    set outline [$sram getBBox]
+    if {$pin_x - [$outline xMin] < [$outline xMax] - $pin_x} {
+        set buffer_x [expr {[$outline xMin] - 3000}]
+    } else {
+        set buffer_x [expr {[$outline xMax] + 2000}]
+    }
+    set name "sram_clock_[string map {. _} [$sram getName]]"
+    set buffer [odb::dbInst_create $block $sram_buffer ${name}_buffer_0]
+    set net [odb::dbNet_create $block ${name}_0]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [dict get $clock_taps $channel]
+    [$buffer findITerm Y] connect $net
+    $clock_pin connect $net
+    $buffer setLocation $buffer_x $pin_y
+    $buffer setPlacementStatus PLACED
+    dict set sram_chains [$sram getName] [list $clock_pin $buffer_x $pin_y $buffer]
+    utl::info FLW 922 [format "clock tree: %s clk on the tap of channel %d" [$sram getName] $channel]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# One buffer first gives each chain's step, and the rest are added to bring the lead to the aim.
+set sram_lead_aim 110.0
+set sram_lead_max 130.0
+set sram_delays 0
+set sram_before {}
+set sram_steps {}
+for {set round 1} {$round <= 6} {incr round} {
+    set mean [lindex [register_mean core_clk] 0]
+    set added 0
+    set leads {}
+    dict for {name chain} $sram_chains {
+        lassign $chain clock_pin x y buffer
+        set early [expr {$mean - [rise_arrival [sta_pin $clock_pin]]}]
+        lappend leads [format %.1f $early]
+        if {[dict exists $sram_before $name] && ![dict exists $sram_steps $name]} {
+            dict set sram_steps $name [expr {max(5.0, [dict get $sram_before $name] - $early)}]
+        }
+        if {$early <= $sram_lead_max} {
+            continue
+        }
+        if {![dict exists $sram_steps $name]} {
+            set count 1
+            dict set sram_before $name $early
+        } else {
+            set count [expr {max(1, int(($early - $sram_lead_aim) / [dict get $sram_steps $name] + 0.5))}]
+        }
+        for {set index 0} {$index < $count} {incr index} {
+            incr sram_delays
+            insert_buffer -buffer_cell $delay_cell -load_pins [list [sta_pin [$buffer findITerm A]]] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name sram_delay_$sram_delays -net_name sram_delay_$sram_delays
+            incr added
+        }
+    }
+    utl::info FLW 949 "clock tree: sram round $round, leads $leads ps, $added delay buffers added"
+    if {$added == 0} {
+        break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+set mean [lindex [register_mean core_clk] 0]
+dict for {name chain} $sram_chains {
+    set early [expr {$mean - [rise_arrival [sta_pin [lindex $chain 0]]]}]
+    if {$early < $sram_lead_aim - 20.0 || $early > $sram_lead_max} {
+        utl::warn FLW 951 [format "clock tree: %s clocked %.1f ps ahead of the register mean, outside %.0f to %.0f ps" \
+            $name $early [expr {$sram_lead_aim - 20.0}] $sram_lead_max]
+    }
+}
+utl::info FLW 945 "clock tree: $delays tap and branch delay buffers, $sram_delays sram delay buffers"
+
+# Clock nets that reach only buffers, inverters and clock gates get double spacing on M4 to M7, where
+# their long runs lie: the top tree, the sub-taps, and the upper levels of the builder's branches.
+# The leaf nets, which reach registers and srams, keep the default rule. No pin is reached on M4 or
+# above, so the router meets the rule at every pin; the release's builder rule, which doubled spacing
+# on M1 to M3 as well, was marked against the router's own pin vias.
+create_ndr -name clock_top -spacing {M4:M7 *2} -width {M4:M7 *1}
+set ruled {}
+foreach net [$block getNets] {
+    set driver ""
+    set internal 1
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {![regexp {^(BUF|INV|CKINV|ICG)} $master]} {
+            set internal 0
+        }
+    }
+    if {$driver eq "" || !$internal || [llength [$net getITerms]] < 2} {
+        continue
+    }
+    set name [$driver getName]
+    if {[regexp {^clock_(root|centre|half|tap|subtap|free|delay)} $name -> level]} {
+    } elseif {[string match ICG* [[$driver getMaster] getName]]} {
+        set level gate
+    } elseif {[string match clkbuf* $name]} {
+        set level builder
+    } elseif {[string match sram_* $name]} {
+        set level sram
+    } else {
+        continue
+    }
+    assign_ndr -ndr clock_top -net [$net getName]
+    dict incr ruled $level
+}
+utl::info FLW 948 "clock tree: nets on the double-spacing rule by driver: $ruled"
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
 # insertion delay and skew at the register and sram clock pins, slow corner
+set sram_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "name == clk"]
 set report [open $::env(REPORTS_DIR)/4_clock_tree.rpt w]
 foreach clock {core_clk apb_clk} {
     lassign [register_mean $clock] mean low high count
@@ -308,10 +614,11 @@ close $report
 report_clock_skew -setup
 report_clock_skew -hold
 
-# Hold at the sram inputs fell by up to 38 ps from the tree to the routed block in the first full run,
-# mostly as the sram clock pins were reached later once routed, so repair keeps 30 ps more there.
+# Hold slack at the sram inputs fell from the tree step to the routed block by 23.6 ps at the 1% point
+# in release 1.0 (runs/hold.rst), so repair keeps 24 ps more there on top of the 8 ps of the SDC. The
+# ECO stage repairs the rest on extracted parasitics.
 set sram_hold_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "name == clk"]
-set_clock_uncertainty -hold 38 $sram_hold_pins
+set_clock_uncertainty -hold 32 $sram_hold_pins
 
 # ldpc_ready feeds its port flop and the link's output enable. The port flop's hold delay goes on a
 # branch of its own, so that the enable path to the data register keeps its setup time.
