@@ -524,19 +524,16 @@ proc route {} {
     error "eco: detailed route failed with DRT-1231 three times"
 }
 
-# The tree's nets carry non-default rules of double spacing. Read back from the database, the pin
-# vias and stubs that the first route drew at their buffers and gates break that spacing in the
-# router's eyes (830 metal spacing violations on an unchanged database), so the rules are taken off
-# for the route and put back after it.
-set ruled {}
+# The top tree's nets keep their non-default rule through this route. The release's builder rule
+# doubled spacing on M1 to M3 as well, and the router, reading its own pin vias back, marked 830
+# spacing violations there; the own rule covers M4 to M7 only, where no pin is reached.
+set ruled 0
 foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-        lappend ruled [list $net $rule]
-        $net setNonDefaultRule NULL
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        incr ruled
     }
 }
-note "non-default rules taken off [llength $ruled] nets for the route"
+note "$ruled nets routed with their non-default rule in force"
 route
 
 # antennas, as the flow repairs them
@@ -547,10 +544,6 @@ while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT
     incr antenna_rounds
 }
 set antenna_violations [check_antennas]
-foreach entry $ruled {
-    lassign $entry net rule
-    $net setNonDefaultRule $rule
-}
 
 # router result
 if {![file exists $drc_report]} {
