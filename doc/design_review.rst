@@ -219,3 +219,49 @@ runs/clock_tree.rst.
      - The plan said that only the S3-D0 tap is early, that no half net is over 95 um, and that the west and east halves drive three and four taps.
      - Corrected: the plan says that which taps are early follows from the placed tree (in the first build W, S1-S2, S3-D0, D0-D1 and E), that the west and east halves drive four and three taps, and gives the half net lengths from the floorplan's channel centres (west 112 um).
      - doc/floorplan.rst (Clocking)
+
+The revised plan, with the fixes above and the SRAM window moved to 90 to
+130 ps, was reviewed again in the same way by a reviewer new to it, from
+the requirements, the specification and the plan alone. Its delays are
+from the Liberty tables at SS and FF, with wire counted as capacitance
+only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C10
+     - serious by estimate
+     - A chain hung on a tap gives at most 127 ps of lead at SS and 64 ps at FF by the review's estimate, below the 70 ps at FF that the plan's first SRAM figures called for, and the plan's ratio of 0.6 from SS to FF was 0.5 in its own figures.
+     - The plan gives the measured result instead: 113 to 119 ps at SS, 62 to 64 ps at FF, with 58 of 896 write data inputs short of the repair target by under 1 ps on average. Feeding the chains from the half nets, which would give more lead, was not done.
+     - make clock-report (SRAM offsets at FF); runs/hold.rst (Release 1.1 tree); make clock-report-final
+   * - C11
+     - serious by estimate
+     - Two neighbouring flops of a chain under different branches have about 10 ps of shift hold slack at FF before skew, and the FF spread between branches is larger.
+     - The plan states that hold repair covers the scan inputs, since the flow's SDC leaves the scan enable free. Stitching chains branch by branch was not done.
+     - hold repair at the tree step (182 scan inputs short before repair, runs/hold.rst); signoff hold in the shift mode at FF
+   * - C12
+     - serious by estimate
+     - A BUFx2 behind an ICGx1 that drives about 15 fF makes the branch about 19 ps earlier, not later, since the gate then drives one input. A trim that adds such a buffer could leave the branch 31 ps early.
+     - The plan names the effect. Each delay round and the trim measure the branches on the timed tree and keep the size nearest the target, so a branch that moves the wrong way is seen; a pad once added is not taken out again.
+     - make cts (FLW-0944 and FLW-0950 lines, widest branch); make clock-report-final (spread at SS)
+   * - C13
+     - text
+     - The plan gave a BUFx2 step of 16 to 19 ps; at SS it is about 21 ps.
+     - Corrected (the first SRAM delay buffer moved the lead by 21.1 ps).
+     - make cts (FLW-0949 lines)
+   * - C14
+     - text
+     - The plan said that every register and SRAM is reached through the same levels, which its own level step and SRAM chains contradict.
+     - Corrected: the same buffers down to the tap of each channel.
+     - doc/floorplan.rst (Clocking)
+   * - C15
+     - text
+     - The SRAM figures rest on a model with one set of timing for every corner.
+     - The plan says so.
+     - doc/floorplan.rst (SRAM clocks)

@@ -139,8 +139,8 @@ Clocking
 
 core_clk enters on the west edge at mid height and apb_clk on the west
 edge. Flops and clock buffers are LVT. Every register and SRAM of core_clk
-is reached through the same levels of the tree, which is built in two
-parts. The top tree, from the pin to the branch heads, is drawn by the
+is reached through the same buffers down to the tap of its channel. The
+tree is built in two parts. The top tree, from the pin to the branch heads, is drawn by the
 clock tree hooks (flow/scripts/clock_tree_pre.tcl and clock_tree_post.tcl)
 from the positions of the SRAMs and the registers. The tree builder then
 builds only the branches below the heads, and the post-tree hook balances
@@ -218,10 +218,12 @@ order.
    smaller.
 #. Delay. Every other branch gets BUFx2 delay buffers in series after its
    head, until the middle of its registers' arrivals is within half a step
-   and the tolerance (8 + 5 ps) of the latest branch. Behind a clock gate
+   and the tolerance of the latest branch. Behind a clock gate
    these buffers toggle only while the gate is open.
-#. Trim. A BUFx2 moves a branch by 16 to 19 ps, too coarse for the budget
-   below. Each branch still more than 2 ps off gets the buffer that drives
+#. Trim. A BUFx2 moves a branch by about 21 ps at SS, too coarse for the
+   budget below. Where a clock gate drives a heavy load, the first BUFx2
+   behind it can even make the branch earlier, since the gate then drives
+   a single input. Each branch still more than 2 ps off gets the buffer that drives
    its branch sized among BUFx2, BUFx3, BUFx4, BUFx4f and BUFx6f, whichever
    brings it nearest; a branch 10 ps or more early without one gets one
    first.
@@ -245,8 +247,8 @@ Each SRAM clock pin hangs on the tap of the channel that its pins face,
 through BUFx2 delay buffers in series and a BUFx6f beside the pin, which
 drives the pin so that its slew stays low. The chain is sized until the
 SRAM is clocked 90 to 130 ps ahead of the register mean at SS, aiming at
-110 ps. The lead shrinks with the whole tree, to about 0.6 of itself at FF,
-so 110 ps at SS gives about 65 ps at FF. The lead eases the SRAM's input hold of 50 ps at each
+110 ps. The lead shrinks with the whole tree, to about 0.55 of itself at
+FF, so 110 ps at SS gives about 60 ps at FF. The lead eases the SRAM's input hold of 50 ps at each
 of its 138 inputs, which the SRAM asks at every corner, and it also
 shortens the SRAM read path. The write path into the SRAM loses the same
 lead.
@@ -254,11 +256,14 @@ lead.
 The write data inputs come straight from registers. With a lead of 40 ps at
 SS (20 ps at FF), 501 of the 896 write data inputs fell short of the repair
 target at FF after the tree, by 27 ps on average, and would have taken about
-a thousand hold buffers; a lead 50 ps larger at FF leaves none short (runs/hold.rst).
+a thousand hold buffers. With the lead at 113 to 119 ps at SS (62 to 64 ps
+at FF), 58 were short, by under 1 ps on average (runs/hold.rst).
 At that tree the SRAM inputs had 338 ps or more of setup slack at SS and
 the read data 160 ps of hold slack at FF (placement estimates), so the
-larger lead costs no path its limit. The window was first drawn at 20 to 50
-ps, and was moved for this reason after the first tree was built.
+larger lead costs no path its limit. The SRAM model has one set of timing
+for every corner, so these SRAM figures hold only as far as the model does.
+The window was first drawn at 20 to 50 ps, and was moved for this reason
+after the first tree was built.
 
 Layers and rules
 ~~~~~~~~~~~~~~~~
@@ -285,8 +290,11 @@ register block are placed. The tree builder builds it unchanged.
 Scan shift stays inside one clock: chains 0 to 6 hold core_clk flops and
 chain 7 the apb_clk flops (flow/scripts/scan_stitch.tcl), so no shift path
 crosses between the two trees. Shift hold at FF depends on the core_clk
-arrivals of flops that neighbour each other on a chain, which the FF spread
-of the clock report bounds.
+arrivals of flops that neighbour each other on a chain. A scan input fed
+from the previous flop has 10 to 20 ps of hold slack with ideal clocks, less
+than the FF spread between two branches, so the flow's hold repair covers
+the scan inputs as it covers data inputs (the flow's SDC leaves the scan
+enable free), and signoff checks hold in the shift mode at FF.
 
 Reports
 ~~~~~~~
