@@ -592,6 +592,12 @@ foreach net [$block getNets] {
     dict incr ruled $level
 }
 utl::info FLW 948 "clock tree: nets on the double-spacing rule by driver: $ruled"
+# nets named as an instance lose their parasitics in the spef reader
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        utl::error FLW 952 "clock tree: net [$net getName] has the name of an instance"
+    }
+}
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
 # insertion delay and skew at the register and sram clock pins, slow corner

@@ -163,7 +163,7 @@ utl::info FLW 940 "clock tree: [llength $branch_heads] gated branches, $clones o
 set free_buffer [$db findMaster BUFx4_ASAP7_75t_L]
 dict for {channel sinks} [registers_by_channel $root_net] {
     set head [odb::dbInst_create $block $free_buffer clock_free_c$channel]
-    set head_net [new_clock_net clock_free_c$channel]
+    set head_net [new_clock_net clock_free_c${channel}_net]
     [$head findITerm Y] connect $head_net
     foreach sink $sinks {
         set iterm [lindex $sink 0]
@@ -213,10 +213,12 @@ set drive_buffer [$db findMaster BUFx24_ASAP7_75t_L]
 set top_buffer [$db findMaster BUFx16f_ASAP7_75t_L]
 set subtap_buffer [$db findMaster BUFx12_ASAP7_75t_L]
 
+# A net must not take its driver's name. The parasitics writer names a net's inner nodes NET:N,
+# which the reader takes for pin N of an instance of that name, and drops.
 proc top_buffer {name master input x y} {
     global clock_top_nets
     set inst [odb::dbInst_create [ord::get_db_block] $master $name]
-    set net [new_clock_net $name]
+    set net [new_clock_net ${name}_net]
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $net
     place_at $inst $x $y

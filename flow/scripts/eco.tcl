@@ -200,6 +200,10 @@ proc step_vt {instance direction} {
 proc path_cells {path_end} {
     set cells {}
     foreach pin [[$path_end path] pins] {
+        # a path from an input port ends here, since the property reader crashes on a port's pin
+        if {[string first / [get_full_name $pin]] < 0} {
+            break
+        }
         if {[get_property $pin is_clock]} {
             break
         }
