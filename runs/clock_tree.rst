@@ -322,3 +322,50 @@ A build with clusters of 24 registers (CTS_CLUSTER_SIZE = 24), same
 scripts, 6 threads, gave 792 builder buffers, 289 delay buffers, a spread
 of 32.4 ps at SS and 615 hold buffers; it is routed beside the main build
 for its power.
+
+First routed build
+~~~~~~~~~~~~~~~~~~
+
+The tree above was routed at 8 threads with the scripts of commit f6d8b6b.
+Global routing took 14 minutes and ended with no overflow, and it dropped
+no rule (no GRT-0273); its repair added 324 buffers on 158 nets for slew
+and 184 hold buffers. Detailed routing took 50 minutes (peak 9.4 GB) and
+ended with no violation after its sixth pass.
+
+Two faults of the build showed there. The top tree's nets had taken their
+buffers' names (clock_centre drove the net clock_centre), and the
+extractor writes a net's inner nodes as NET:N, which the parasitics reader
+took for pin N of the instance of that name and dropped (STA-1652 on 34
+nets). The ECO stage then crashed (signal 11) in its hold step, reading a
+property of the input port at the start of a hold path from fe_sample[5].
+Both are fixed in commit 73add11. The nets now end in _net, the tree step
+stops on a net that has an instance's name (FLW-0952), and the ECO stage's
+path walks stop at a port. The same loop as FLW-0952, run on this build's
+routed database, names the 34 nets.
+
+The figures below are from a copy of the routed database (5_3_fillcell.odb)
+with the 34 nets renamed, extracted once, by make clock-report's script::
+
+   corner  core_clk min / mean / max   spread   SRAM lead      worst clock slew
+   SS      383.4 / 399.8 / 420.3       36.9     105.0-116.5    44.3
+   TT      282.4 / 303.3 / 323.6       41.2      74.7-85.1     30.2
+   FF      224.5 / 247.9 / 268.4       43.9      57.0-66.9     22.7
+
+The spread grew by 13.5 ps at SS from the placement estimates, against
+53 ps for the release tree. All 665 ruled nets kept their rule.
+
+The ECO stage was then run again on the same routed database with the fix
+of its crash (its timing read the 34 nets without their inner parasitics).
+It routed with all 665 rules in force: the router found 62 violations after
+its first pass and none after its fourth, where the release's builder rule
+had given 830 on unchanged nets. From its record::
+
+   slow   setup                 13.79      0      25.44      0
+   fast   hold                  -3.50     11       0.77      0
+   cells added 11, resized 0, removed 0; nets with changed or moved pins 21
+   nets rerouted 21, router violations 0, antenna violations 0
+   run time 41.0 min, peak memory 10.3 GB
+
+Its hold step took 22 input buffers from LVT to RVT (the first of them on
+the hold path from fe_sample[5]) and its setup step two cells to LVT; the
+three hold misses left were buffered.
