@@ -240,3 +240,27 @@ without taps, fill or decap.
      - 43,999
      - 6,272
      - release.rst, handoff.rst
+   * - 1.1 tree, first routed build
+     - f6d8b6b scripts, working folder
+     - 14
+     - ECO stage
+     - +25.4 (ECO stage's own timing, 34 clock nets without inner parasitics)
+     - 0
+     - +0.8
+     - 0
+     - 0 router
+     - not read
+     - not read
+     - clock_tree.rst
+   * - release 1.1 candidate
+     - 73add11 (make signoff, clean checkout, empty folder, bare environment; lock check not applicable)
+     - 14
+     - GDS and signoff run
+     - +31.7
+     - 0
+     - +4.2
+     - 0
+     - 0 router, 0 deck
+     - 42,976
+     - 6,197
+     - release.rst, clock_tree.rst, hold.rst

@@ -320,8 +320,9 @@ larger SRAM lead made most of the difference (runs/hold.rst).
 
 A build with clusters of 24 registers (CTS_CLUSTER_SIZE = 24), same
 scripts, 6 threads, gave 792 builder buffers, 289 delay buffers, a spread
-of 32.4 ps at SS and 615 hold buffers; it is routed beside the main build
-for its power.
+of 32.4 ps at SS and 615 hold buffers. Its global route ended with no
+overflow and 177 hold buffers, and it was stopped there to free the machine
+for the candidate run, so its power was not compared.
 
 First routed build
 ~~~~~~~~~~~~~~~~~~
@@ -369,3 +370,38 @@ had given 830 on unchanged nets. From its record::
 Its hold step took 22 input buffers from LVT to RVT (the first of them on
 the hold path from fe_sample[5]) and its setup step two cells to LVT; the
 three hold misses left were buffered.
+
+Release 1.1 candidate run
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The candidate run of commit 73add11 (runs/release.rst) built the same tree
+to the same figures after the tree step, with the nets now named apart from
+their buffers. On its final database, extracted (make clock-report-final's
+script)::
+
+   corner  core_clk min / mean / max   spread   SRAM lead      worst clock slew
+   SS      383.5 / 400.1 / 420.8       37.4     104.7-116.7    44.3
+   TT      282.5 / 303.5 / 324.1       41.7      74.4-85.3     30.2
+   FF      224.6 / 248.1 / 268.9       44.3      56.7-67.1     22.7
+
+signoff's clock_skew_ns is 40.4 ps (127.8 ps in release 1.0). Ruled nets in
+the final database, by the driver of the net: root 1, centre 1, half 3,
+tap 8, sub-tap 15, free-register head 6, gate 126, builder 187, delay
+buffer 311, SRAM chain 7, 665 in all. None lost its rule in global routing
+or in the ECO stage's route.
+
+Clock power, from signoff's power analysis of the workload at TT, split by
+make clock-power::
+
+   part                   group        count   internal  switching    leakage   total mW
+   tree buffers           clock         1469     1.7556     0.8611     0.0071     2.6239
+   clock gates            clock          126     0.0604     0.0080     0.0000     0.0684
+   register clock pins    clock         5699     0.0000     0.5119     0.0000     0.5119
+   sram clock pins        clock            7     0.0000     0.0857     0.0000     0.0857
+   clock network          clock         1595     1.8160     1.4667     0.0072     3.2899
+
+In release 1.0 the tree buffers were 1,177 cells and 3.089 mW, the gates
+0.060 mW, and the clock network 3.747 mW. The tree buffers counted here
+are 1,469 cells: the builder's 832 BUFx12 and its dummy loads, the 346 cells
+of the top tree, the branch pads and the trim, and the 14 of the SRAM
+chains. They draw 0.47 mW less than the release's 1,177.

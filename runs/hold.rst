@@ -115,3 +115,18 @@ release tree's long builder nets moved by up to 45 ps once routed
 data margin stays at 10 ps and the ECO stage repairs the tail on extracted
 parasitics. The change for the 1.1 tree is measured on its own routed build
 and sets the margins of the release.
+
+The change measured on the 1.1 candidate run (runs/release.rst), from
+4_cts.odb (placement estimates, clock wires on M6) to 6_final.odb with its
+SPEF, at FF, by the scripts of make hold-change::
+
+   endpoint       count   median       1%     0.1%    worst
+   scan input      5699     -0.2     -5.8    -19.3    -25.9
+   data input      5816     -0.1    -23.6    -48.0    -63.9
+   SRAM input       966     -1.6    -23.3    -33.8    -33.8
+
+The SRAM inputs' 1% point (-23.3 ps) matches the 24 ps kept for them, and
+the scan inputs' (-5.8 ps) lies within the 10 ps margin. The data inputs'
+tail is wider than the margin. Global routing's repair added 184 hold
+buffers and the ECO stage 3, so the final database holds 797 (610 at the
+tree), against 2,138 in release 1.0.

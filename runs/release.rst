@@ -234,3 +234,46 @@ which lists every stage log in the folder, old ones included. The figures
 above are from the same database that the sign-off run read. The finish
 stage is now kept without calling the flow where its inputs are unchanged
 (flow/flow.mk).
+
+Release 1.1 candidate run
+-------------------------
+
+One `make signoff SIGNOFF_FLAGS=--record` of commit 73add11 from a clean
+checkout into an empty build folder, at 8 threads, in a bare environment
+(env -i with PATH, FLOW_HOME, TERM and an empty HOME), reached the end of
+its signoff run 2 h 48 min after it started::
+
+   SIGNOFF PASS smr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+   setup/SS          +31.7 ps
+   hold/FF            +4.2 ps
+   power             53.37 mW on the workload, clock network 3.29 mW, SRAMs 40.76 mW
+   clock skew        40.4 ps, port skew 22.1 ps, clock slew 25.4 ps at TT
+   placed cells      42,976, cell area 6,196.7 um2, wire 333,569 um
+
+The lock check was not applicable, because the checkout lay in a scratch
+folder where signoff finds no locked limits, so this run is not the release
+run, and its runs/signoff.csv was not kept. The own checks had not ended
+when this record was written.
+
+Stage times (elapsed, minutes): CTS 14, global route 14, detailed route
+50 (no violation after the sixth pass, peak 9.4 GB), ECO stage 40.5, and
+the signoff run 23. Global routing dropped no rule.
+
+The ECO stage routed with all 665 clock rules in force::
+
+   corner check                before  count      after  count
+   slow   setup                 17.82      0      31.71      0
+   fast   hold                  -5.04      3       3.92      0
+   cells added 11, resized 0, removed 0; nets with changed or moved pins 21
+   nets rerouted 21, router violations 0, antenna violations 0
+
+It moved three cells toward SLVT for setup and one toward RVT for hold, and
+buffered the three hold misses left (3 hold buffers, 8 slew buffers).
+
+After the signoff run, the own check check-floorplan-final, whose target
+depends on the finish stage, found every stage kept and called the flow
+for none::
+
+   stage_stamps: finish kept (14 files)
+   finish kept

@@ -18,6 +18,12 @@ faults, record), and every own check and negative test passes
 (runs/release.rst). Nothing is in signoff/pending, and what stays open is
 listed below.
 
+The main branch carries release 1.1 in preparation: a clock tree of the
+project's own design (doc/floorplan.rst, Clocking) in place of the tree
+builder's, with the SRAMs clocked ahead of the registers and the clock
+nets' spacing rules kept through the ECO stage. The RTL, outline, SRAM
+places, pins, power grid and targets are those of release 1.0.
+
 ## Release 1.0
 
 Release 1.0 is commit 991bddb. Its release run, `make signoff
@@ -28,8 +34,52 @@ their negative tests, the hand-off views among them. It contains the RTL,
 the flow with its hooks and ECO stage, the sign-off configuration and the
 documents. The hand-off views (GDS, abstract LEF, Liberty at SS and FF,
 netlist, SPEF and SDC) are built by make handoff and are not committed.
-runs/signoff.csv and runs/layout.png come from the release run. Later
-commits change only records and documents.
+runs/signoff.csv and runs/layout.png come from the release run. Commits
+after 1.0 change the clock tree hooks and the ECO stage for release 1.1;
+release 1.0 stays buildable at its commit.
+
+## Release 1.1
+
+Release 1.1 replaces the tree builder's clock tree with the tree of the
+plan (doc/floorplan.rst, Clocking). The clock tree hooks draw a top tree
+from the west pin with a tap in each channel between the SRAMs, stand the
+clock gates beside their registers, balance the gated branches by levels,
+tap sizes, delay buffers and a trim, and clock each SRAM about 110 ps ahead
+of the registers at SS, which removes most SRAM input hold buffers. Every
+clock net that reaches only buffers and gates keeps a double-spacing rule
+on M4 to M7 through global routing and the ECO stage's route. The RTL,
+outline, SRAM places, pins and power grid are those of 1.0.
+
+Release 1.1 is not yet released. Its candidate run, one `make signoff
+SIGNOFF_FLAGS=--record` of commit 73add11 from a clean checkout into an
+empty build folder at 8 threads in a bare environment, ended SIGNOFF PASS
+with 27 checks passing. signoff's lock check was not applicable in that run,
+because the checkout lay in a scratch folder where signoff finds no locked
+limits, and the own checks were still running when these records were
+written; the candidate's runs/signoff.csv is therefore not recorded. The
+release run is to be made again from a checkout where the lock check
+applies. Figures of the candidate run against release 1.0
+(runs/release.rst, runs/clock_tree.rst, runs/hold.rst):
+
+| Figure | Release 1.0 (991bddb) | Candidate 1.1 (73add11) | Source |
+| --- | --- | --- | --- |
+| core_clk register spread at SS, routed and extracted | 134.7 ps | 37.4 ps (limit of this release 60 ps) | make clock-report-final |
+| Spread at TT and FF | 102.6 ps, 84.7 ps | 41.7 ps, 44.3 ps | make clock-report-final |
+| signoff clock_skew_ns | 127.8 ps | 40.4 ps | signoff report |
+| SRAM clock lead at SS (at FF) | not designed | 104.7 to 116.7 ps (56.7 to 67.1 ps), window 90 to 130 ps at SS | make clock-report-final |
+| Hold buffers, tree step / final | 1,507 / 2,138 | 610 / 797 | RSZ-0032, final database |
+| Clock power (clock_power_mw) | 3.75 mW | 3.29 mW | signoff power |
+| Tree buffers / gates / register pins / SRAM pins | 3.089 / 0.060 / 0.512 / 0.086 mW | 2.624 / 0.068 / 0.512 / 0.086 mW | make clock-power |
+| Power on the workload | 53.9 mW | 53.4 mW | signoff power |
+| Setup at SS / hold at FF | +30.7 ps / +4.0 ps | +31.7 ps / +4.2 ps | signoff slack |
+| Port skew at SS, clock slew at TT | 32.2 ps, 30.5 ps | 22.1 ps, 25.4 ps | signoff clocks |
+| Placed cells | 43,999 | 42,976 | signoff placement |
+| Clock nets with a spacing rule in the final database | 251 (taken off for the ECO route) | 665, kept in every route | make clock-report-final |
+
+After make signoff, the own check check-floorplan-final, whose target
+depends on the finish stage, found every stage kept and called the flow for
+none (runs/release.rst).
+
 
 ## Targets and results
 
@@ -79,17 +129,34 @@ flops and 15,049.4 um2 with the SRAMs, 53.2% of the core.
 
 ## Open items
 
-- Global routing leaves 17 pins over the slew limit (12 once extracted),
+- Release 1.1 is not released. Its candidate run of 73add11 passed
+  sign-off with the lock check not applicable (scratch checkout), and its
+  own checks had not ended when these records were written. The release
+  run, one make signoff from a clean checkout where the lock check applies,
+  is still to be made; runs/signoff.csv and runs/layout.png are release
+  1.0's until then.
+- Findings of the clock tree plan's review that were answered by
+  measurement and not by a change (doc/design_review.rst): the SRAM chains
+  hang on the taps and not on the half nets (C10), the scan chains are
+  stitched by place and not branch by branch (C11), the largest gates are
+  not split (C4), the SRAM lead is set against the register mean and not
+  against each SRAM's own registers (C6), and a delay pad once added is not
+  taken out (C12).
+- The tree is balanced at SS only. The routed spread is 37.4 ps at SS and
+  grows to 41.7 ps at TT and 44.3 ps at FF.
+- From the tree step to the routed block, data inputs lost 23.6 ps of hold
+  slack at the 1% point (runs/hold.rst), more than the 10 ps repair margin;
+  global routing's repair and the ECO stage cover the tail.
+- A build with clusters of 24 registers was stopped after global routing,
+  so its power was not compared with the 16-register build.
+- In release 1.0, global routing left 17 pins over the slew limit (12 once extracted),
   on nets that the incremental reroutes after repair detour around S3. The
   ECO stage repairs them on the routed database. A slew repair on the last
   global route was tried and not kept, since its own reroute left setup at
   -44.3 ps even after timing repair (runs/closure.rst).
-- The ECO stage's route runs over the whole die (37 minutes at 8 threads in the release run)
-  and is done with the clock nets' non-default spacing rules taken off.
-  A clock net that the router rips up in that route gets default spacing.
-- The tree is the builder's, rooted in the middle of the band, not the
-  plan's trunk. The register spread at SS is 134.7 ps once routed and
-  extracted (81.7 ps with placement estimates after the tree).
+- The ECO stage's route runs over the whole die (37 minutes at 8 threads
+  in the release 1.0 run, 41 minutes in the first routed build of the 1.1
+  tree).
 - The reset exceptions of the shift mode stay, because the flow does not
   repair hold on the test-mode reset paths (runs/exceptions.rst).
 - One mutant survives (a constant bit in u_equalizer.pair_carry); it changes
@@ -140,7 +207,9 @@ checkout; `make` rebuilds every result from committed files.
 | `make bench` | the twelve testbench runs in Verilator, outside sign-off |
 | `make cases`, `make tables` | regenerate tests/cases and rtl/smr_tables_pkg.sv from the model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | the flow stages (ORFS with the project's hooks, and the ECO stage on the routed database); a stage whose inputs have the recorded content is kept whatever the files' dates (flow/stage_stamps.py) |
-| `make clock-report`, `clock-report-final` | insertion, spread, SRAM offsets and clock slew at SS, TT and FF after the tree and on the final database |
+| `make clock-report`, `clock-report-final` | insertion, spread, SRAM offsets and clock slew at SS, TT and FF after the tree and on the final database, and the clock nets by level with their rules |
+| `make hold-change` | each endpoint's hold slack at FF from the tree step to the final database, by endpoint kind, the measure behind the repair margins (runs/hold.rst) |
+| `make clock-power` | the clock network's share of signoff's power analysis, split into tree buffers, clock gates and register and SRAM clock pins (after make signoff) |
 | `make placed-timing`, `make cts-timing` | OpenSTA on the placed database (SS) and after the clock tree (SS and FF) |
 | `make check-floorplan`, `check-floorplan-final` | hold the placed or final design to the floorplan and scan targets |
 | `make scan-shift`, `reset-sim`, `loop-latency`, `stage-trace`, `vt-mix`, `fanout` | the own checks (checks/); each has a `test-` target that passes only where the check fails on a bad input |
