@@ -302,4 +302,9 @@ Reports
 The clock tree step writes the insertion delay and spread of both clocks
 and each SRAM's offset from the register mean to reports/4_clock_tree.rpt.
 make clock-report gives the same at SS, TT and FF after the tree, and make
-clock-report-final on the routed and extracted database.
+clock-report-final on the routed and extracted database, each with the
+clock nets by level and the number that carry the rule. make hold-change
+gives each endpoint's hold slack change from the tree step to the final
+database, by endpoint kind, which sets the repair margins, and make
+clock-power splits signoff's clock network power into tree buffers, clock
+gates and register and SRAM clock pins.
