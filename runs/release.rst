@@ -253,8 +253,9 @@ its signoff run 2 h 48 min after it started::
 
 The lock check was not applicable, because the checkout lay in a scratch
 folder where signoff finds no locked limits, so this run is not the release
-run, and its runs/signoff.csv was not kept. The own checks had not ended
-when this record was written.
+run, and its runs/signoff.csv was not kept. Every own check and negative
+test passed after it, and make signoff ended with status 0, 3 h 31 min
+after it started.
 
 Stage times (elapsed, minutes): CTS 14, global route 14, detailed route
 50 (no violation after the sixth pass, peak 9.4 GB), ECO stage 40.5, and
