@@ -129,7 +129,9 @@ V8       40 x 40   0.114       5 x 14          74          57 nm (V8.S.1-2)
 
 The release run of commit 991bddb (record Release 1.0 run in runs/) gives a
 worst static IR drop of 0.95% (6.63 mV) on VSS and 0.84% (5.89 mV) on VDD
-at 0.7 V, against the specification's limit of 3% per rail (signoff ir). The
+at 0.7 V, against the specification's limit of 3% per rail (signoff ir).
+The release 1.1 run of commit 08cbf7f, on the same grid, gives 0.70%
+(4.88 mV) on VSS and 0.80% (5.62 mV) on VDD. The
 grid is fed from its M9 pins, and each SRAM is taken at 3 mW. The figures
 are estimates, because that SRAM power is assumed and not taken from a
 model of the SRAM.

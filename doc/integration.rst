@@ -9,7 +9,7 @@ a strip between the read-channel front end (north) and the LDPC decoder
 
 The pin table comes from the closure run (commit 858591a, runs/closure.rst),
 whose pins the release run keeps. The supply drop, power, clock arrivals
-and Liberty clock paths come from the release run of commit 991bddb
+and Liberty clock paths come from the release 1.1 run of commit 08cbf7f
 (runs/release.rst), which is signed off. The other tables come from the
 first full run (commit e519d97) and the hand-off views written from its
 database (runs/handoff.rst), as each table says, so that a later run
@@ -127,12 +127,13 @@ Source: signoff ir of the release run.
 =====  ================  =====  ====================
 Rail   Block's drop      Limit  Left for the parent
 =====  ================  =====  ====================
-VDD    0.84% (5.89 mV)   3%     2.16% (15.1 mV)
-VSS    0.95% (6.63 mV)   3%     2.05% (14.4 mV)
+VDD    0.80% (5.62 mV)   3%     2.20% (15.4 mV)
+VSS    0.70% (4.88 mV)   3%     2.30% (16.1 mV)
 =====  ================  =====  ====================
 
-The block draws 53.9 mW on the testbench workload at 1 GHz (TT), 40.8 mW of
-it in the SRAMs (signoff power of the release run).
+The block draws 53.4 mW on the testbench workload at 1 GHz (TT), 40.8 mW of
+it in the SRAMs and 3.3 mW in the clock network (signoff power of the
+release run).
 
 Clocks
 ------
@@ -159,8 +160,8 @@ written by make handoff in that run (rising edge).
 Clock      Mean arrival (ps)        Port skew at SS    Liberty clock tree
            SS / TT / FF                                path (ps), SS / FF
 =========  =======================  =================  ===========================
-core_clk   359.8 / 269.0 / 217.4    32.2 ps (of 50)    284.7 to 425.4 / 174.4 to 261.1
-apb_clk    136.9 / 101.2 / 80.8     1.2 ps (of 250)    120.6 to 129.0 / 70.9 to 78.0
+core_clk   372.4 / 283.0 / 231.7    14.3 ps (of 50)    252.1 to 391.9 / 162.6 to 251.7
+apb_clk    135.0 / 99.8 / 79.8      1.1 ps (of 250)    119.6 to 127.5 / 70.2 to 77.5
 =========  =======================  =================  ===========================
 
 Port budgets

@@ -264,3 +264,15 @@ without taps, fill or decap.
      - 42,976
      - 6,197
      - release.rst, clock_tree.rst, hold.rst
+   * - release 1.1 run
+     - 08cbf7f (make signoff, clean checkout beside the locked limits, empty folder, bare environment)
+     - 14
+     - GDS, signoff run, own checks
+     - +31.7
+     - 0
+     - +4.2
+     - 0
+     - 0 router, 0 deck
+     - 42,976
+     - 6,197
+     - release.rst, clock_tree.rst, hold.rst

@@ -405,3 +405,24 @@ In release 1.0 the tree buffers were 1,177 cells and 3.089 mW, the gates
 are 1,469 cells: the builder's 832 BUFx12 and its dummy loads, the 346 cells
 of the top tree, the branch pads and the trim, and the 14 of the SRAM
 chains. They draw 0.47 mW less than the release's 1,177.
+
+Release 1.1 run
+~~~~~~~~~~~~~~~
+
+The release run of commit 08cbf7f (runs/release.rst), whose flow inputs
+equal those of 73add11, gave the same figures. make clock-report-final on
+its final database, extracted::
+
+   corner  core_clk min / mean / max   spread   SRAM lead      worst clock slew
+   SS      383.5 / 400.1 / 420.8       37.4     104.7-116.7    44.3
+   TT      282.5 / 303.5 / 324.1       41.7      74.4-85.3     30.2
+   FF      224.6 / 248.1 / 268.9       44.3      56.7-67.1     22.7
+
+Each SRAM's lead at SS lies inside the plan's window of 90 to 130 ps:
+D0 and D1 112.0, S0 110.1, S1 110.2, S2 104.7, S3 105.1, S4 116.7 ps.
+signoff's clock_skew_ns is 40.4 ps. The final database carries 665 ruled
+nets, by driver: root 1, centre 1, half 3, tap 8, sub-tap 15,
+free-register head 6, gate 126, builder 187, delay buffer 311, SRAM chain
+7. make clock-power split the clock network's 3.2899 mW as in the
+candidate run: tree buffers 2.6239, gates 0.0684, register clock pins
+0.5119, SRAM clock pins 0.0857 mW.

@@ -130,3 +130,8 @@ the scan inputs' (-5.8 ps) lies within the 10 ps margin. The data inputs'
 tail is wider than the margin. Global routing's repair added 184 hold
 buffers and the ECO stage 3, so the final database holds 797 (610 at the
 tree), against 2,138 in release 1.0.
+
+make hold-change on the release 1.1 run of commit 08cbf7f
+(runs/release.rst) gave the same table as the candidate run, and that
+run's final database holds the same 797 hold buffers (610 at the tree,
+184 at global routing, 3 in the ECO stage).

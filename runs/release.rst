@@ -235,6 +235,87 @@ above are from the same database that the sign-off run read. The finish
 stage is now kept without calling the flow where its inputs are unchanged
 (flow/flow.mk).
 
+Release 1.1 run
+---------------
+
+Release 1.1 is commit 08cbf7f. Its release run is one `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of that commit, in a folder
+where signoff finds the locked limits, into an empty build folder, at 8
+threads (FLOW_CORES = 8), in a bare environment (env -i with PATH,
+FLOW_HOME, TERM and an empty HOME). It started at 05:38 and its signoff run
+ended at 08:22::
+
+   SIGNOFF PASS smr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   lock            3 of 3 items passed
+   setup/func/SS   +31.7 ps   u_regs.rb_addr[1] QN to u_branch_metric.rb_rdata[4] D
+   hold/func/FF     +4.2 ps   scan_in[2] to u_search.window[20][1] SI (shift the same)
+   port_skew/SS     14.3 ps   of 50, 0 of 85 core_clk port registers over (port_skew_ns 22.1 ps, shift at FF, of 500)
+   clock slew/TT    25.4 ps   of 60, 0 of 5,699 pins over
+   clock skew       40.4 ps   (clock_skew_ns)
+   slew/SS         251.3 ps   of 320, 0 pins over (u_branch_metric.u_prediction_gate.u_icg/ENA)
+   fanout/SS          24      of 24 (_53028_/Y)
+   ir              0.80% VDD (5.62 mV), 0.70% VSS (4.88 mV)
+   power           53.37 mW at TT on the workload, clock network 3.29 mW, SRAMs 40.76 mW
+   placed cells    42,976, 6,196.7 um2, 797 hold buffers, wire 333,569 um
+   endpoints       30,881 timed, 4,640 excepted by 11 exceptions
+
+runs/signoff.csv and runs/layout.png are recorded from this run. Every
+figure of its report equals that of the candidate run below except the
+RTL simulation's run time, and so do the ECO stage's figures, since the
+flow's and sign-off's inputs are the same; the commits between 73add11 and
+08cbf7f change documents only.
+
+Stage times (elapsed, minutes)::
+
+   1_2_yosys              3.0    3_3_place_gp           5.2    5_1_grt              15.0
+   2_1_floorplan          1.3    3_4_place_resized      2.4    5_2_route            56.0
+   2_2 to 2_4 floorplan   1.5    3_5_place_dp           2.1    5_3_fillcell          0.5
+   3_1_place_gp_skip_io   1.5    4_1_cts               14.7    5_4_eco              33.7
+   6_1_fill               0.5    6_report               4.8    signoff run          20
+
+Detailed routing ended with no violation after its sixth pass (peak
+9.3 GB). Hold repair inserted 610 buffers at the tree step and 184 at
+global routing, and global routing dropped no rule. The ECO stage routed
+with all 665 clock rules in force::
+
+   corner check                before  count      after  count
+   slow   max_slew             264.89      0     251.32      0
+   slow   setup                 17.82      0      31.71      0
+   fast   hold                  -5.04      3       3.92      0
+   cells added 11, resized 0, removed 0; nets with changed or moved pins 21
+   nets rerouted 21, router violations 0, antenna violations 0
+   run time 33.7 min, peak memory 10.7 GB
+
+The run ended with status 0 at 08:58, 3 h 20 min after it started. make
+own-checks, in the same run::
+
+   check-floorplan-final: PASS        test-check-floorplan: PASS
+   scan-shift: PASS                   test-scan-shift: PASS
+   reset-sim: PASS                    test-reset-sim: PASS
+   loop-latency: PASS                 test-loop-latency: PASS
+   stage-trace: PASS                  test-stage-trace: PASS
+   vt-mix: PASS                       test-vt-mix: PASS
+   fanout: PASS                       test-fanout: PASS
+   handoff: PASS
+
+check-floorplan-final found every stage kept (synth, floorplan, place,
+cts, route, eco, finish) and called the flow for none. The handoff check
+read the abstract back (177 pins), the GDS (177 pins labelled on their
+shapes) and each Liberty view against the block's port timing (656 arcs
+within 5.0 ps at SS and at FF). Its negative runs failed as they should:
+the FF view against the SS block timing (426 of 656 arcs), the view
+without the block's derates (352 of 656), the abstract with fe_valid moved
+into the die (2 faults) and the GDS against that abstract (1 fault). The
+Vt mix is 12.8% SLVT of 42,976 cells, the worst pipeline net has 24 loads
+(net4241), and the scan shift check passed on eight chains of 5,699 flops.
+
+After make signoff, in the same build folder, make clock-report-final,
+make clock-power, make hold-change and make layout-png found every stage
+kept ("route kept", "eco kept", "finish kept") and called the flow for
+none. Their figures equal the candidate run's (runs/clock_tree.rst,
+runs/hold.rst).
+
 Release 1.1 candidate run
 -------------------------
 

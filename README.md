@@ -11,18 +11,13 @@ SS corner.
 
 ![Routed smr: upright SRAMs in facing pairs (grey), flops (blue), clock gates and clock buffers (orange), hold buffers (purple), other cells (green), pins (red)](runs/layout.png)
 
-smr is signed off at release 1.0. One `make signoff` of commit 991bddb from
+smr is signed off at release 1.1. One `make signoff` of commit 08cbf7f from
 a clean checkout into an empty build folder ends SIGNOFF PASS with 28
 checks passing and six not applicable (frozen, antenna, rebuilt, levels,
 faults, record), and every own check and negative test passes
-(runs/release.rst). Nothing is in signoff/pending, and what stays open is
-listed below.
-
-The main branch carries release 1.1 in preparation: a clock tree of the
-project's own design (doc/floorplan.rst, Clocking) in place of the tree
-builder's, with the SRAMs clocked ahead of the registers and the clock
-nets' spacing rules kept through the ECO stage. The RTL, outline, SRAM
-places, pins, power grid and targets are those of release 1.0.
+(runs/release.rst, Release 1.1 run). Nothing is in signoff/pending, and
+what stays open is listed below. Release 1.0 (commit 991bddb) stays
+buildable at its commit.
 
 ## Release 1.0
 
@@ -34,9 +29,9 @@ their negative tests, the hand-off views among them. It contains the RTL,
 the flow with its hooks and ECO stage, the sign-off configuration and the
 documents. The hand-off views (GDS, abstract LEF, Liberty at SS and FF,
 netlist, SPEF and SDC) are built by make handoff and are not committed.
-runs/signoff.csv and runs/layout.png come from the release run. Commits
-after 1.0 change the clock tree hooks and the ECO stage for release 1.1;
-release 1.0 stays buildable at its commit.
+runs/signoff.csv and runs/layout.png at that commit come from its release
+run. Commits after 1.0 change the clock tree hooks and the ECO stage for
+release 1.1; release 1.0 stays buildable at its commit.
 
 ## Release 1.1
 
@@ -50,19 +45,19 @@ clock net that reaches only buffers and gates keeps a double-spacing rule
 on M4 to M7 through global routing and the ECO stage's route. The RTL,
 outline, SRAM places, pins and power grid are those of 1.0.
 
-Release 1.1 is not yet released. Its candidate run, one `make signoff
-SIGNOFF_FLAGS=--record` of commit 73add11 from a clean checkout into an
-empty build folder at 8 threads in a bare environment, ended SIGNOFF PASS
-with 27 checks passing. signoff's lock check was not applicable in that run,
-because the checkout lay in a scratch folder where signoff finds no locked
-limits, so the candidate's runs/signoff.csv is not recorded. Every own
-check and negative test passed, and make signoff ended with status 0 after
-3 h 31 min. The
-release run is to be made again from a checkout where the lock check
-applies. Figures of the candidate run against release 1.0
+Release 1.1 is commit 08cbf7f. Its release run, `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout beside the locked limits into
+an empty build folder at 8 threads in a bare environment, ended SIGNOFF
+PASS with 28 checks passing, the lock check among them, and every own check
+and negative test passed, in 3 h 20 min (runs/release.rst, Release 1.1
+run).
+runs/signoff.csv and runs/layout.png come from this run. A candidate run of
+commit 73add11, whose flow and sign-off inputs equal those of 08cbf7f
+(the commits between them change documents only), gave the same figures stage
+by stage. Figures of the release run against release 1.0
 (runs/release.rst, runs/clock_tree.rst, runs/hold.rst):
 
-| Figure | Release 1.0 (991bddb) | Candidate 1.1 (73add11) | Source |
+| Figure | Release 1.0 (991bddb) | Release 1.1 (08cbf7f) | Source |
 | --- | --- | --- | --- |
 | core_clk register spread at SS, routed and extracted | 134.7 ps | 37.4 ps (limit of this release 60 ps) | make clock-report-final |
 | Spread at TT and FF | 102.6 ps, 84.7 ps | 41.7 ps, 44.3 ps | make clock-report-final |
@@ -73,18 +68,22 @@ applies. Figures of the candidate run against release 1.0
 | Tree buffers / gates / register pins / SRAM pins | 3.089 / 0.060 / 0.512 / 0.086 mW | 2.624 / 0.068 / 0.512 / 0.086 mW | make clock-power |
 | Power on the workload | 53.9 mW | 53.4 mW | signoff power |
 | Setup at SS / hold at FF | +30.7 ps / +4.0 ps | +31.7 ps / +4.2 ps | signoff slack |
-| Port skew at SS, clock slew at TT | 32.2 ps, 30.5 ps | 22.1 ps, 25.4 ps | signoff clocks |
+| Port skew at SS (85 core_clk port registers), clock slew at TT | 32.2 ps, 30.5 ps | 14.3 ps, 25.4 ps | signoff clocks |
 | Placed cells | 43,999 | 42,976 | signoff placement |
 | Clock nets with a spacing rule in the final database | 251 (taken off for the ECO route) | 665, kept in every route | make clock-report-final |
 
+signoff's port_skew_ns figure, the worst over modes and corners, is
+22.1 ps in release 1.1 (the shift mode at FF, limit 500 ps there).
+
 After make signoff, the own check check-floorplan-final, whose target
 depends on the finish stage, found every stage kept and called the flow for
-none (runs/release.rst).
+none, and so did the report targets run after it in the same build folder
+(runs/release.rst).
 
 
 ## Targets and results
 
-Figures come from the release run of commit 991bddb (runs/release.rst)
+Figures come from the release 1.1 run of commit 08cbf7f (runs/release.rst)
 unless another run is named. Every figure that involves the SRAMs rests on
 their typical-only view and is an estimate.
 
@@ -93,26 +92,26 @@ their typical-only view and is an estimate.
 | Bit-exact against the reference model | every bench run | 12 of 12 runs pass on the RTL, and on the synthesized and final netlists | signoff bench (16 of 16), gatesim (24 of 24) |
 | Fragment cycles, full capture, 1,024 window | at most 24,000 | 22,968 | signoff goals (bench workload) |
 | Decision capacity | D0 and D1 never overrun | detection stops at 20,992 decisions with LIMIT set; 23,427 cycles at LOOP_FREQ -2^23 | bench satbm (decision_limit) |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | +30.7 ps at SS in func (u_capture.cap_count[14]); first run +25.8 ps | signoff slack |
-| Hold at FF, 8 ps uncertainty | no negative slack | +4.0 ps at FF in func and shift; first run +6.3 ps | signoff slack |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | +31.7 ps at SS in func (u_regs.rb_addr[1] to u_branch_metric.rb_rdata[4]); release 1.0 +30.7 ps | signoff slack |
+| Hold at FF, 8 ps uncertainty | no negative slack | +4.2 ps at FF in func and shift (scan_in[2] to u_search.window[20][1] SI); release 1.0 +4.0 ps | signoff slack |
 | APB clock | 200 MHz, asynchronous | met in every mode and corner | signoff slack, crossings (10 of 10) |
-| I/O budgets and port skew | 400 ps fe, 450 ps link, 2.5 ns APB, 50 ps port skew | budgets met; port skew 32.2 ps at SS on 85 core_clk port registers | signoff sdc, slack, clocks |
+| I/O budgets and port skew | 400 ps fe, 450 ps link, 2.5 ns APB, 50 ps port skew | budgets met; port skew 14.3 ps at SS on 85 core_clk port registers (release 1.0 32.2 ps) | signoff sdc, slack, clocks |
 | Timing loop and stage latencies | at most 14 cycles, each stage as the model | 11 cycles; every stage register equal to the model's trace for EQ_TAPS 8 to 14 | make loop-latency, make stage-trace |
-| Fanout in the detection pipeline | at most 24 loads after routing | 24 (worst pipeline net) | make fanout |
-| SLVT share | at most 35% of cells | 12.6% of 43,999 cells | make vt-mix |
-| Static IR drop, SRAMs at 3 mW | at most 3% per rail | 0.95% (6.63 mV) on VSS, 0.84% (5.89 mV) on VDD, fed from the M9 pins | signoff ir |
+| Fanout in the detection pipeline | at most 24 loads after routing | 24 (worst pipeline net, net4241 from u_regs.rb_addr[1]) | make fanout |
+| SLVT share | at most 35% of cells | 12.8% of 42,976 cells | make vt-mix |
+| Static IR drop, SRAMs at 3 mW | at most 3% per rail | 0.80% (5.62 mV) on VDD, 0.70% (4.88 mV) on VSS, fed from the M9 pins | signoff ir |
 | Layers | signals on M1 to M7, M8 and M9 power | pass | signoff routing, make check-floorplan-final |
 | Outline | frozen at RTL freeze, die area at most 30,472 um2 | core 339.120 x 84.510 um (313 rows), die 343.172 x 88.793 um (30,471.3 um2) | signoff goals, make check-floorplan-final |
 | Pins, macro orientation, keep-outs | per the plan, fe and ldpc pins off the SRAMs | pass; fe and ldpc on M5 every 0.768 um between S3 and D0 | make check-floorplan-final |
 | Scan | full scan, 8 chains, chain 7 on apb_clk | 8 chains (4 x 795 + 3 x 796 on core_clk, 131 on apb_clk), 5,699 flops, shift simulation exact | make scan-shift |
 | Four-state reset | no control output unknown after reset | none | make reset-sim |
-| Placed cells | about 50,000 | 43,999 (no taps or fill), 6,272 um2, 2,138 of them hold buffers | signoff placement |
-| Power, workload at 1 GHz | reported | 53.9 mW, of which 40.8 mW in the SRAMs | signoff power |
+| Placed cells | about 50,000 | 42,976 (no taps or fill), 6,196.7 um2, 797 of them hold buffers | signoff placement |
+| Power, workload at 1 GHz | reported | 53.4 mW, of which 40.8 mW in the SRAMs and 3.29 mW in the clock network | signoff power |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.7% branches | signoff coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | signoff mutants |
 | DRC | no class beyond a stock block's | pass (258 rules, no marker beyond a stock block's) | signoff drc |
-| Clock slew | 60 ps at TT | 30.5 ps at the register clock pins; closure run 134.3 ps, first run 226.8 ps | signoff clocks |
-| Slew and port buffers | Liberty limits, a buffer at every port | no pin over, worst 266.2 ps at SS; every port buffered | signoff electrical |
+| Clock slew | 60 ps at TT | 25.4 ps at the register clock pins; release 1.0 30.5 ps, first run 226.8 ps | signoff clocks |
+| Slew and port buffers | Liberty limits, a buffer at every port | no pin over, worst 251.3 ps at SS; every port buffered | signoff electrical |
 | RTL against the final netlist | proved or matched | pass: 6,097 of 6,129 registers proved, 32 compare points on random cycles only, 0 differences in 64 random runs | signoff rtl |
 | Hand-off views | read back, Liberty within 5 ps of the block | pass: LEF 177 pins, GDS 177 pins labelled, Liberty 656 arcs within 5 ps at SS and at FF | make handoff |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | make signoff |
@@ -130,12 +129,6 @@ flops and 15,049.4 um2 with the SRAMs, 53.2% of the core.
 
 ## Open items
 
-- Release 1.1 is not released. Its candidate run of 73add11 passed
-  sign-off and every own check with the lock check not applicable (scratch
-  checkout). The release
-  run, one make signoff from a clean checkout where the lock check applies,
-  is still to be made; runs/signoff.csv and runs/layout.png are release
-  1.0's until then.
 - Findings of the clock tree plan's review that were answered by
   measurement and not by a change (doc/design_review.rst): the SRAM chains
   hang on the taps and not on the half nets (C10), the scan chains are
@@ -154,10 +147,11 @@ flops and 15,049.4 um2 with the SRAMs, 53.2% of the core.
   on nets that the incremental reroutes after repair detour around S3. The
   ECO stage repairs them on the routed database. A slew repair on the last
   global route was tried and not kept, since its own reroute left setup at
-  -44.3 ps even after timing repair (runs/closure.rst).
+  -44.3 ps even after timing repair (runs/closure.rst). In release 1.1 the
+  routed database reached the ECO stage with no pin over (worst 264.9 ps of
+  320 at SS), and the stage's slew margin of 20% buffered seven nets.
 - The ECO stage's route runs over the whole die (37 minutes at 8 threads
-  in the release 1.0 run, 41 minutes in the first routed build of the 1.1
-  tree).
+  in the release 1.0 run, 33.7 minutes in the release 1.1 run).
 - The reset exceptions of the shift mode stay, because the flow does not
   repair hold on the test-mode reset paths (runs/exceptions.rst).
 - One mutant survives (a constant bit in u_equalizer.pair_carry); it changes
@@ -166,12 +160,8 @@ flops and 15,049.4 um2 with the SRAMs, 53.2% of the core.
   (u_branch_metric.square among them) rest on random simulation only.
 - No view is compared by `signoff run` ([[rebuilt]] lists none); the
   hand-off views are built by make handoff and never committed.
-- Placed cells are 43,999, below the plan's 50,000, mostly because hold
-  repair adds 2,138 buffers where it added 4,681 in the first run.
-- In release 1.0, make clock-report-final run after make signoff in the
-  same build folder merged the GDS again, because the flow's finish target
-  always does; fill and the final report were not rerun, as an earlier
-  version of this list said (runs/release.rst).
+- Placed cells are 42,976, below the plan's 50,000, mostly because hold
+  repair adds 797 buffers where it added 4,681 in the first run.
 - Some tables of doc/integration.rst come from earlier runs, as each
   table says.
 
