@@ -265,3 +265,9 @@ only.
      - The SRAM figures rest on a model with one set of timing for every corner.
      - The plan says so.
      - doc/floorplan.rst (SRAM clocks)
+
+The covering runs of C1 to C13 are those of the release 1.1 run of commit
+08cbf7f: its placement and tree steps (the FLW lines), its signoff run (clocks, hold in
+both modes) and the report targets run on its final database afterwards
+(make clock-report-final, make clock-power, make hold-change). Their figures
+are in runs/release.rst, runs/clock_tree.rst and runs/hold.rst.
