@@ -56,7 +56,8 @@ test: model-test
 	[ $$flow -eq 0 ] && [ $$function -eq 0 ] && [ $$own -eq 0 ]
 
 rtl-checks:
-	$(MAKE) --no-print-directory reset-sim test-reset-sim loop-latency test-loop-latency stage-trace test-stage-trace
+	$(MAKE) --no-print-directory reset-sim test-reset-sim loop-latency test-loop-latency stage-trace test-stage-trace \
+		sram-reset test-sram-reset sram-access
 
 # sign-off
 signoff-ci:
@@ -73,8 +74,9 @@ early: place
 
 # full sign-off: the layout from this checkout, the sign-off command and the project's own checks
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
-OWN_CHECKS = check-floorplan-final scan-shift reset-sim loop-latency stage-trace vt-mix fanout handoff \
-	test-check-floorplan test-scan-shift test-reset-sim test-loop-latency test-stage-trace test-vt-mix test-fanout
+OWN_CHECKS = check-floorplan-final scan-shift reset-sim loop-latency stage-trace sram-reset vt-mix fanout handoff \
+	test-check-floorplan test-scan-shift test-reset-sim test-loop-latency test-stage-trace test-sram-reset test-vt-mix \
+	test-fanout
 signoff: finish
 	mkdir -p build/signoff
 	$(SIGNOFF) run signoff/smr.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/full; echo $$? > build/signoff/full.status

@@ -271,3 +271,84 @@ The covering runs of C1 to C13 are those of the release 1.1 run of commit
 both modes) and the report targets run on its final database afterwards
 (make clock-report-final, make clock-power, make hold-change). Their figures
 are in runs/release.rst, runs/clock_tree.rst and runs/hold.rst.
+
+Review of the SRAM clock gates
+------------------------------
+
+The SRAM clock gates of release 1.2 (specification, SRAM clocks, and
+doc/floorplan.rst, SRAM clocks) were reviewed against the requirements, the
+specification, the interface and the plan alone, with the ASAP7 Liberty
+views for the gate's and buffers' timing. The cases worked through were a
+capture write in the first cycle after a core reset, a search read and a
+reverse reader read that meet on one SRAM, a link read from D0 while the
+writeback writes D1 and the reverse, shift with the functional logic
+driving a chip enable, the enables' setup at SS against a gate clocked
+early, and their hold at FF. All of them pass on the plan. The search and
+the reverse reader cannot meet, since the search's last read comes at least
+seven cycles before the detection starts, and the link reads only after
+the writeback is done. The findings were these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - The interface said that no clock gate enable uses a pin, but scan_en, a port, reaches the enable of every SRAM gate. In test_mode the reset pins reach the register gates' enables as well.
+     - The interface names both. scan_en is held at 0 by case analysis in the functional mode, timed with the tester's window in the shift mode, and bounded to 7 ns in the flow.
+     - signoff slack and sdc in both modes
+   * - G2
+     - serious
+     - A core reset that reaches the registers in a cycle whose chip enable is already registered lets the SRAM be clocked once more, so "no SRAM is clocked during a core reset" was false.
+     - The specification and the interface say that an access issued before the reset acts completes, and that no access is set up after it.
+     - make sram-reset (no access later in a reset, 6 and 174 resets), make test-sram-reset; no bench run meets the in-flight case
+   * - G3
+     - minor
+     - The plan's setup budget at the gate left out the derate, the launching register's place in the spread and the gate's cell.
+     - The plan names the gate (ICGx5p33DC, 94 ps setup at SS) and gives the slack measured at the tree step.
+     - make cts (168 ps at SS on D0); signoff slack
+   * - G4
+     - minor
+     - The plan's hold bound was taken against the register mean, which is no bound.
+     - The plan gives the measured hold slack of the enables.
+     - make cts (160 ps or more at FF); signoff hold at FF
+   * - G5
+     - minor
+     - With scan_en held at 1 the SRAM clocks stop, so in the shift mode the SRAM inputs are not timed and the read data has no arrival.
+     - The specification says that the SRAMs are not clocked in shift. No exception is added.
+     - signoff slack and clocks in the shift mode
+   * - G6
+     - minor
+     - The branch-head and balancing steps did not say that they skip the SRAM gates, and padding one to the register mean would remove the SRAM's lead.
+     - The plan says that no SRAM gate is a branch head. The hooks find the gates as the drivers of the SRAM clock pins and leave them out.
+     - make cts (FLW-0940 and FLW-0949 lines)
+   * - G7
+     - minor
+     - No step placed the gate beside the SRAM clock pin.
+     - The post-tree hook places each gate beside its pin.
+     - make cts (FLW-0922 lines)
+   * - G8
+     - serious (text)
+     - The plan said that a gate beside the pin, behind the chain, would give its enable 60 ps more. It would gain only the BUFx2 delays.
+     - The sentence was removed. After the first build the gate drives the pin itself, with no buffer behind it.
+     - make cts (FLW-0949 lines)
+   * - G9
+     - minor
+     - After a write and idle cycles the SRAM output holds what the macro gave at the write, not the last word read.
+     - Corrected.
+     - specification, SRAM clocks
+   * - G10
+     - text
+     - The new subsection strung clauses with semicolons and referred to an earlier release.
+     - Rewritten.
+     - specification, SRAM clocks
+
+The first build with the gates also left every SRAM 84 to 90 ps ahead of the
+register mean, below the window, because the gate (34 ps) and the BUFx6f
+(43 ps) were slower than the BUFx2 and BUFx6f of release 1.1 (runs/power.rst).
+The gate now drives the pin and is sized for the lead.

@@ -246,14 +246,47 @@ SRAM clocks
 ~~~~~~~~~~~
 
 Each SRAM clock pin hangs on the tap of the channel that its pins face,
-through BUFx2 delay buffers in series and a BUFx6f beside the pin, which
-drives the pin so that its slew stays low. The chain is sized until the
-SRAM is clocked 90 to 130 ps ahead of the register mean at SS, aiming at
-110 ps. The lead shrinks with the whole tree, to about 0.55 of itself at
-FF, so 110 ps at SS gives about 60 ps at FF. The lead eases the SRAM's input hold of 50 ps at each
-of its 138 inputs, which the SRAM asks at every corner, and it also
-shortens the SRAM read path. The write path into the SRAM loses the same
-lead.
+through the SRAM's own clock gate, which drives the pin. The gate is
+sized so that the SRAM is clocked 90 to 130 ps ahead of the register mean
+at SS, aiming at 110 ps. The lead shrinks with the whole tree, to about
+0.55 of itself at FF, so 110 ps at SS gives about 60 ps at FF. The lead
+eases the SRAM's input hold of 50 ps at each of its 138 inputs, which the
+SRAM asks at every corner, and it also shortens the SRAM read path. The
+write path into the SRAM loses the same lead.
+
+The gate is the smr_clock_gate inside smr_sram, which opens only in the
+cycles whose chip enable reaches the macro (specification, SRAM clocks).
+Release 1.1 drove each pin from a BUFx6f, with BUFx2 delay buffers ahead
+of it, all toggling in every cycle. In release 1.2 nothing stands between
+the gate and the pin, so an idle cycle toggles only the gate's clock
+input. The clock tree hooks find each gate as the driver of its SRAM's
+clock pin, take the pin and the gate's clock input off the tree before
+the tree is built, and take no gate of an SRAM as a branch head, so these
+gates are not copied, levelled, padded or trimmed. After the branches are
+balanced, the post-tree hook hangs each gate on its tap, places it beside
+the SRAM's clock pin, and tries the LVT gates from ICGx3 to ICGx8DC on all
+seven at once. Each keeps the size that brings its lead nearest 110 ps
+with a pin slew of at most 50 ps at SS. BUFx2 delay buffers ahead of the
+gate, which would toggle in every cycle, are added only where a lead is
+still above 130 ps.
+
+In the first build with the gates, an ICGx1 ahead of the BUFx6f took
+34 ps and the BUFx6f 43 ps at SS, and the SRAMs came only 84 to 90 ps
+ahead of the registers. An ICGx5p33DC on the pin takes about 47 ps, and
+at the tree step of the release 1.2 candidate run every SRAM took that
+size and came 115 to 119 ps ahead, with a pin slew of 47 to 49 ps.
+
+The enable is latched in the gate while its clock is low and is checked
+against the gate's rising clock edge, which leads the register mean by
+the SRAM's lead and the gate's own delay, about 165 ps at SS. The enable
+path thus has about 1,000 - 165 - 30 ps of uncertainty, less the gate's
+setup time (94 ps for ICGx5p33DC at SS) and the derate on the launching
+clock. The sample SRAMs' enables come from registers through an OR of
+three and an AND with the inverted scan enable, and the decision SRAMs'
+through the writeback's and link's logic. At the tree step of the
+candidate run the worst enable, D0's from the link, had 168 ps of setup
+slack at SS, and the seven enables had 160 ps or more of hold slack at
+FF, where the gate's edge still leads the launching registers.
 
 The write data inputs come straight from registers. With a lead of 40 ps at
 SS (20 ps at FF), 501 of the 896 write data inputs fell short of the repair
@@ -272,12 +305,14 @@ Layers and rules
 
 Clock nets are estimated on M6, the layer that the long top nets take over
 the SRAMs. Every clock net that reaches only buffers and clock gates, the top
-tree, the sub-tap nets, the upper levels of the builder's branches and the
-SRAM chains up to the last buffer, carries a rule of double spacing on M4 to
+tree, the sub-tap nets and the upper levels of the builder's branches,
+carries a rule of double spacing on M4 to
 M7 with the default width, so that its estimate keeps the layer's resistance.
 No pin is reached on M4 or above, so the router can meet the rule at every
 pin. The leaf nets, which reach registers and SRAM clock pins, keep the
-default rule. In release 1.0 the builder's own rule doubled the spacing on
+default rule. From release 1.2 each SRAM gate drives its pin directly, so
+the SRAM chains have no ruled net of their own; the tap nets that feed the
+gates keep theirs. In release 1.0 the builder's own rule doubled the spacing on
 M1 to M3 as well, and the router, reading its own pin vias on those layers
 back, marked 830 spacing violations on unchanged nets, so the ECO stage took
 the rules off for its route. The rules now stay on in the ECO route, and

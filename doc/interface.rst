@@ -44,7 +44,11 @@ free-running flop at the port, and every output comes from one. The logic
 behind the ports works from the registered copies. Only the output
 registers ldpc_valid, ldpc_data and ldpc_last also see the ldpc_ready pin,
 so that an accepted beat is replaced at once, and no clock gate enable uses
-a pin. In the RTL, scan_out is tied low until the chains are stitched.
+a functional pin. The test pin scan_en reaches the test enable of every
+register clock gate and the enable of every SRAM clock gate, and is held
+low in functional operation. In test_mode the reset synchronizers are
+bypassed, so the reset pins also reach the enables of the register clock
+gates (Resets). In the RTL, scan_out is tied low until the chains are stitched.
 
 Front-end interface
 -------------------
@@ -228,7 +232,8 @@ flag then falls 16 core cycles after the pin rises.
 A core reset alone returns every core register to its reset value, except
 the read-data holding register, drops a capture, a held capture or a
 fragment in any phase, drops ldpc_valid, and leaves the sample and decision
-memories unchanged. ldpc_valid is low from the third core_clk edge after the
+memories unchanged, except that an SRAM access already issued when the reset
+acts still completes. ldpc_valid is low from the third core_clk edge after the
 pin is first sampled low. The APB side goes on working. An access whose
 apb_pready would come later than four core_clk and four apb_clk cycles after
 the pin falls ends with apb_pslverr, and one that completes earlier was

@@ -380,8 +380,8 @@ smr_link                      D0/D1 reads upward, skid buffer, ldpc_* port regis
 smr_control                   fragment sequence, CTRL, STATUS, IRQ registers               centre
 smr_regs                      core side of the crossing, register bus, read data           west
 smr_apb_bridge                APB3 bridge, apb_* port registers                            west
-smr_sram                      fakeram_256x128 with chip enable held low in scan shift      
-smr_clock_gate                ICG cell, test enable on scan_en                             
+smr_sram                      fakeram_256x128 behind its own clock gate, idle in shift     
+smr_clock_gate                ICG cell, test enable on scan_en (held low in smr_sram)      
 smr_sync                      synchronizer of a given number of stages                     
 smr_reset_sync                reset synchronizer with the test-mode bypass                 
 ============================  ===========================================================  =========
@@ -390,6 +390,42 @@ Every unit takes core_clk as ``clk``, the synchronized core reset as ``rst``
 (active high, synchronous) and ``scan_en``. Register groups with an enable
 sit behind an smr_clock_gate whose enable includes ``rst``. Port registers
 are free-running.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM is clocked through an smr_clock_gate of its own inside
+smr_sram. The gate's enable is the chip enable that reaches the macro,
+``ce & ~scan_en``, and it drives the macro's chip enable as well, so the
+macro gets a rising clock edge in exactly the cycles that read or write it
+and in no other. The macro's view draws the same energy on every clock
+edge whatever its chip enable, so an idle cycle would otherwise cost as
+much as an access.
+
+- Sample SRAM m is enabled by the OR of the capture's write, the search's
+  read and the reverse reader's read for m, each from a register. The
+  fragment sequence gives the sample SRAMs to one unit at a time (capture,
+  search, detection). The address is the OR of the three addresses, each
+  masked by its own enable.
+- Decision SRAM D0 or D1 is enabled by the OR of the writeback's write and
+  the link's read for it, each from the unit's registers through its own
+  logic. The writeback writes during detection and the link reads only
+  after the writeback is done, so each decision SRAM serves one unit at a
+  time. D0 and D1 have gates of their own and are clocked independently.
+- The read data is valid in the cycle after the read. In idle cycles the
+  macro is not clocked, and its output holds what it gave at its last
+  clock edge. No unit takes read data other than in the cycle after its
+  own read.
+- Every chip enable comes from registers that a core reset clears. An
+  access whose enable was registered in the cycle in which the reset
+  reaches the registers completes at the next edge. After it no SRAM is
+  accessed or clocked until the reset ends (interface, Resets), and the
+  first access after the reset opens its gate like any later one.
+- The gate's test enable is held low, and its enable is low while scan_en
+  is high, so the SRAMs are not clocked in scan shift. They are on no
+  chain. In the capture cycles of a scan test (scan_en low) a gate opens
+  wherever the functional logic drives a chip enable high, since the
+  macro's chip enable is that same enable.
 
 Register bus
 ~~~~~~~~~~~~

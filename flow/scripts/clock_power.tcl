@@ -79,7 +79,7 @@ if {![llength $network]} {
 }
 
 # split by part
-foreach part {buffers gates register_pins sram_pins register_internal sram_internal} {
+foreach part {buffers gates sram_chains register_pins sram_pins register_internal sram_internal} {
     set count($part) 0
     set power($part) {0.0 0.0 0.0}
 }
@@ -93,7 +93,11 @@ proc add {part internal switching leakage} {
 foreach inst $network {
     set name [get_full_name $inst]
     set cell [$inst liberty_cell]
-    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+    # the chains from the taps to the sram clock pins: their delay buffers, the buffer at each pin
+    # and, from release 1.2, each sram's own clock gate
+    if {[string match sram_* $name] || [string match u_sram_* $name]} {
+        set part sram_chains
+    } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
         set part buffers
     } elseif {[llength [get_pins -quiet -of_objects $inst -filter "is_clock == 1"]]} {
         set part gates
@@ -133,13 +137,14 @@ proc row {label group count values} {
         [expr {($internal + $switching + $leakage) * 1e3}]]
 }
 set network_power {0.0 0.0 0.0}
-foreach part {buffers gates register_pins sram_pins} {
+foreach part {buffers gates sram_chains register_pins sram_pins} {
     set network_power [lmap sum $network_power value $power($part) {expr {$sum + $value}}]
 }
 
 puts [format "%-22s %-11s %6s %10s %10s %10s %10s" part group count internal switching leakage "total mW"]
 row "tree buffers" clock $count(buffers) $power(buffers)
 row "clock gates" clock $count(gates) $power(gates)
+row "sram chains" clock $count(sram_chains) $power(sram_chains)
 row "register clock pins" clock $count(register_pins) $power(register_pins)
 row "sram clock pins" clock $count(sram_pins) $power(sram_pins)
 row "clock network" clock [llength $network] $network_power

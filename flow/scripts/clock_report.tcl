@@ -101,6 +101,8 @@ foreach net [$block getNets] {
         set inst [$driver getInst]
         set name [$inst getName]
         if {[regexp {^clock_(root|centre|half|tap|subtap|free|delay)} $name -> level]} {
+        } elseif {[string match u_sram_* $name]} {
+            set level sram
         } elseif {[string match ICG* [[$inst getMaster] getName]]} {
             set level gate
         } elseif {[string match clkbuf* $name] || [string match *_split_* $name]} {

@@ -1,4 +1,4 @@
-global sram_clock_pins clock_taps clock_channels clock_top_nets
+global sram_clock_pins sram_gates clock_taps clock_channels clock_top_nets
 set block [ord::get_db_block]
 
 source [file join [file dirname [info script]] clock_arrivals.tcl]
@@ -468,78 +468,103 @@ if {[llength $trims] > 0} {
     utl::info FLW 950 "clock tree: [llength $trims] branch pads sized for the last ps: $sized"
 }
 
-# Each sram hangs on the tap of the channel that its pins face, through buffers in series, until it
-# is clocked 90 to 130 ps ahead of the register mean at the slow corner, aiming at 110. The srams'
-# inputs need 50 ps of hold at every corner, and their write data comes straight from registers, so
-# at a lead of 20 ps at FF (40 at SS) over half of the write data inputs took hold buffers. The lead
-# shrinks to about 0.6 of itself at FF with the whole tree, so 110 at SS gives about 65 at FF. The
-# inputs' setup slack at SS was 338 ps or more and the hold slack from the read data 160 ps at FF
-# (placement estimates after the tree), which leaves room for the lead. A BUFx6f beside the clock
-# pin drives it, and the delay buffers go ahead of that one, so that the pin's slew stays that of
-# the BUFx6f.
-set sram_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+# Each sram hangs on the tap of the channel that its pins face, through its own clock gate, which
+# opens only in the cycles that access it and drives the clock pin itself. The gate is sized so that
+# the sram is clocked 90 to 130 ps ahead of the register mean at the slow corner, aiming at 110. The
+# srams' inputs need 50 ps of hold at every corner, and their write data comes straight from
+# registers, so at a lead of 20 ps at FF (40 at SS) over half of the write data inputs took hold
+# buffers. The lead shrinks to about 0.6 of itself at FF with the whole tree, so 110 at SS gives
+# about 65 at FF.
+# In the first build with the gates, an ICGx1 ahead of release 1.1's BUFx6f took 34 ps and the
+# buffer 43 ps, which left the srams only 84 to 90 ps ahead. A larger LVT gate on the pin does both
+# jobs in about 45 ps, and nothing behind it toggles in an idle cycle.
 set sram_chains {}
 foreach entry $sram_clock_pins {
-    lassign $entry clock_pin root
+    lassign $entry clock_pin gate
     set sram [$clock_pin getInst]
     lassign [$clock_pin getAvgXY] found pin_x pin_y
     set channel [channel_of $pin_x]
     set outline [$sram getBBox]
     if {$pin_x - [$outline xMin] < [$outline xMax] - $pin_x} {
-        set buffer_x [expr {[$outline xMin] - 3000}]
+        set gate_x [expr {[$outline xMin] - 3000}]
     } else {
-        set buffer_x [expr {[$outline xMax] + 2000}]
+        set gate_x [expr {[$outline xMax] + 2000}]
     }
-    set name "sram_clock_[string map {. _} [$sram getName]]"
-    set buffer [odb::dbInst_create $block $sram_buffer ${name}_buffer_0]
-    set net [odb::dbNet_create $block ${name}_0]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [dict get $clock_taps $channel]
-    [$buffer findITerm Y] connect $net
-    $clock_pin connect $net
-    $buffer setLocation $buffer_x $pin_y
-    $buffer setPlacementStatus PLACED
-    dict set sram_chains [$sram getName] [list $clock_pin $buffer_x $pin_y $buffer]
-    utl::info FLW 922 [format "clock tree: %s clk on the tap of channel %d" [$sram getName] $channel]
+    set gated_net [[$gate findITerm GCLK] getNet]
+    $gated_net setSigType CLOCK
+    [$gate findITerm CLK] connect [dict get $clock_taps $channel]
+    $clock_pin connect $gated_net
+    $gate setLocation $gate_x $pin_y
+    $gate setPlacementStatus PLACED
+    dict set sram_chains [$sram getName] [list $clock_pin $gate_x $pin_y $gate]
+    utl::info FLW 922 [format "clock tree: %s clk on the tap of channel %d through %s" [$sram getName] $channel \
+        [$gate getName]]
 }
 detailed_placement
 estimate_parasitics -placement
 
-# One buffer first gives each chain's step, and the rest are added to bring the lead to the aim.
+# Every size is tried on all gates at once, since a gate moves only its own sram, and each gate keeps
+# the size that brings its lead nearest the aim with a pin slew of at most 50 ps at SS, the BUFx6f's
+# of release 1.1 and some margin.
 set sram_lead_aim 110.0
 set sram_lead_max 130.0
+set sram_slew_max 50.0
+set gate_sizes {ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx4DC_ASAP7_75t_L \
+    ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+set candidates {}
+foreach size $gate_sizes {
+    set master [[ord::get_db] findMaster $size]
+    dict for {name chain} $sram_chains {
+        [lindex $chain 3] swapMaster $master
+    }
+    estimate_parasitics -placement
+    set mean [lindex [register_mean core_clk] 0]
+    dict for {name chain} $sram_chains {
+        set pin [sta_pin [lindex $chain 0]]
+        set lead [expr {$mean - [rise_arrival $pin]}]
+        set slew [get_property $pin slew_max_rise]
+        dict lappend candidates $name [list $size $lead $slew]
+    }
+}
+set sizes {}
+dict for {name chain} $sram_chains {
+    set best ""
+    foreach candidate [dict get $candidates $name] {
+        lassign $candidate size lead slew
+        if {$slew > $sram_slew_max} {
+            continue
+        }
+        if {$best eq "" || abs($lead - $sram_lead_aim) < abs([lindex $best 1] - $sram_lead_aim)} {
+            set best $candidate
+        }
+    }
+    if {$best eq ""} {
+        set best [lindex [dict get $candidates $name] end]
+    }
+    [lindex $chain 3] swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    dict incr sizes [lindex $best 0]
+    utl::info FLW 949 [format "clock tree: %s gate %s, %.1f ps ahead, pin slew %.1f ps" $name {*}$best]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# A sram still clocked too early gets BUFx2 delay buffers ahead of its gate. They toggle in every
+# cycle, so they are the last resort.
 set sram_delays 0
-set sram_before {}
-set sram_steps {}
 for {set round 1} {$round <= 6} {incr round} {
     set mean [lindex [register_mean core_clk] 0]
     set added 0
-    set leads {}
     dict for {name chain} $sram_chains {
-        lassign $chain clock_pin x y buffer
-        set early [expr {$mean - [rise_arrival [sta_pin $clock_pin]]}]
-        lappend leads [format %.1f $early]
-        if {[dict exists $sram_before $name] && ![dict exists $sram_steps $name]} {
-            dict set sram_steps $name [expr {max(5.0, [dict get $sram_before $name] - $early)}]
-        }
-        if {$early <= $sram_lead_max} {
+        lassign $chain clock_pin x y gate
+        if {$mean - [rise_arrival [sta_pin $clock_pin]] <= $sram_lead_max} {
             continue
         }
-        if {![dict exists $sram_steps $name]} {
-            set count 1
-            dict set sram_before $name $early
-        } else {
-            set count [expr {max(1, int(($early - $sram_lead_aim) / [dict get $sram_steps $name] + 0.5))}]
-        }
-        for {set index 0} {$index < $count} {incr index} {
-            incr sram_delays
-            insert_buffer -buffer_cell $delay_cell -load_pins [list [sta_pin [$buffer findITerm A]]] \
-                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                -buffer_name sram_delay_$sram_delays -net_name sram_delay_$sram_delays
-            incr added
-        }
+        incr sram_delays
+        insert_buffer -buffer_cell $delay_cell -load_pins [list [sta_pin [$gate findITerm CLK]]] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name sram_delay_$sram_delays -net_name sram_delay_$sram_delays
+        incr added
     }
-    utl::info FLW 949 "clock tree: sram round $round, leads $leads ps, $added delay buffers added"
     if {$added == 0} {
         break
     }
@@ -554,7 +579,7 @@ dict for {name chain} $sram_chains {
             $name $early [expr {$sram_lead_aim - 20.0}] $sram_lead_max]
     }
 }
-utl::info FLW 945 "clock tree: $delays tap and branch delay buffers, $sram_delays sram delay buffers"
+utl::info FLW 945 "clock tree: $delays tap and branch delay buffers, sram gates $sizes, $sram_delays sram delay buffers"
 
 # Clock nets that reach only buffers, inverters and clock gates get double spacing on M4 to M7, where
 # their long runs lie: the top tree, the sub-taps, and the upper levels of the builder's branches.
@@ -579,6 +604,8 @@ foreach net [$block getNets] {
     }
     set name [$driver getName]
     if {[regexp {^clock_(root|centre|half|tap|subtap|free|delay)} $name -> level]} {
+    } elseif {[dict exists $sram_gates $name]} {
+        set level sram
     } elseif {[string match ICG* [[$driver getMaster] getName]]} {
         set level gate
     } elseif {[string match clkbuf* $name]} {

@@ -9,21 +9,35 @@ set core [$block getCoreArea]
 set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 
 # The tree builder would put the srams on a macro tree of their own, clocked well ahead of the
-# registers around them. Their clock pins are taken off here and hung on the channel taps after the
-# tree is built.
-global sram_clock_pins
+# registers around them. Each sram is clocked through a clock gate of its own, which opens only in
+# the cycles that access it. The sram clock pins and the clock inputs of their gates are taken off
+# here, and each gate is hung on its channel's tap, with the sram's chain behind it, after the tree
+# is built.
+global sram_clock_pins sram_gates
 set sram_clock_pins {}
+set sram_gates {}
 set sram_edges {}
 foreach inst [$block getInsts] {
     if {![$inst isBlock]} {
         continue
     }
     set clock_pin [$inst findITerm clk]
-    lappend sram_clock_pins [list $clock_pin [[$clock_pin getNet] getName]]
+    set gate ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        utl::error FLW 921 "clock tree: [$inst getName] clk is not driven by a clock gate"
+    }
+    lappend sram_clock_pins [list $clock_pin $gate]
+    dict set sram_gates [$gate getName] [$inst getName]
     $clock_pin disconnect
+    [$gate findITerm CLK] disconnect
     lappend sram_edges [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
 }
-utl::info FLW 920 "clock tree: [llength $sram_clock_pins] sram clock pins taken off the tree"
+utl::info FLW 920 "clock tree: [llength $sram_clock_pins] sram clock pins and their gates taken off the tree"
 
 # logic channels between the srams, west to east
 global clock_channels
@@ -112,7 +126,7 @@ set strays 0
 set root_net [[$block findBTerm core_clk] getNet]
 set apb_nets [list [[$block findBTerm apb_clk] getNet]]
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
+    if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $sram_gates [$inst getName]]} {
         continue
     }
     if {[[$inst findITerm CLK] getNet] ne $root_net} {

@@ -192,7 +192,7 @@ checkout; `make` rebuilds every result from committed files.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the reset, loop-latency and stage-trace checks with their negative tests, the flow through placement, and on the placed database the floorplan and scan check, the Vt mix, fanout and scan shift checks (with negatives for the first three) and `signoff run --early` |
+| `make test` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the reset, loop-latency, stage-trace and SRAM reset checks with their negative tests, the SRAM access counts, the flow through placement, and on the placed database the floorplan and scan check, the Vt mix, fanout and scan shift checks (with negatives for the first three) and `signoff run --early` |
 | `make signoff` | the flow from this checkout to GDS, the full `signoff run`, and every own check with its negative test on the final database |
 | `make handoff` | GDS, abstract LEF, Liberty at SS and FF (one corner a session), netlist, SPEF and the SDC of each mode, in build/handoff, each read back and the Liberty's port timing compared with the block's; it runs among the own checks of make signoff |
 | `make bench` | the twelve testbench runs in Verilator, outside sign-off |
@@ -203,5 +203,6 @@ checkout; `make` rebuilds every result from committed files.
 | `make clock-power` | the clock network's share of signoff's power analysis, split into tree buffers, clock gates and register and SRAM clock pins (after make signoff) |
 | `make placed-timing`, `make cts-timing` | OpenSTA on the placed database (SS) and after the clock tree (SS and FF) |
 | `make check-floorplan`, `check-floorplan-final` | hold the placed or final design to the floorplan and scan targets |
-| `make scan-shift`, `reset-sim`, `loop-latency`, `stage-trace`, `vt-mix`, `fanout` | the own checks (checks/); each has a `test-` target that passes only where the check fails on a bad input |
+| `make scan-shift`, `reset-sim`, `loop-latency`, `stage-trace`, `sram-reset`, `vt-mix`, `fanout` | the own checks (checks/); each has a `test-` target that passes only where the check fails on a bad input |
+| `make sram-access` | each SRAM's reads, writes and idle cycles on the power workload, the run whose activity signoff's power analysis takes |
 | `make macro-access` | routes the SRAM nets alone on the placed design |
