@@ -198,6 +198,18 @@ registers within 20 um, with BUFx12. The post-tree hook then splits leaves
 that still span more than 40 um and moves leaf buffers that stand more than
 10 um from their registers, without adding a level, as before.
 
+From release 1.2 the hook then sizes the leaf buffers, those that drive
+only registers. The builder takes every buffer from CTS_BUF_LIST, BUFx12,
+whose internal energy per edge is about three times a BUFx4's, while a
+leaf drives at most 16 registers within 20 um. Each leaf keeps the
+smallest of BUFx4, BUFx6f and BUFx12 whose slew at its registers stays
+within 40 ps at SS on placement estimates, well under the 60 ps limit at
+TT. This comes before the balancing, so the branches are balanced on the
+sized leaves. At the tree step of the release 1.2 candidate's placement,
+532 leaves took BUFx4 and 113 BUFx6f, the builder's buffers drew 1.83 mW
+instead of 2.65 mW on the candidate's activity, and the widest branch grew
+from 17.4 to 24.5 ps (runs/power.rst).
+
 Balancing
 ~~~~~~~~~
 
@@ -241,6 +253,12 @@ the routed tree. In release 1.0 that change was -41 to +33 ps for single
 branches, almost all of it above the clock gates on the builder's long top
 nets. The top tree here has few long nets, each between two buffers and on
 a known layer.
+
+With the sized leaves of release 1.2 the widest branch is 24.5 ps at the
+tree step, 9.5 ps over its share, and in the release 1.2 candidate the
+routed tree moved by channel more than the 30 ps allowed (runs/clock_tree.rst),
+so the budget no longer holds by construction. The spread is open until the
+tree is trimmed on the routed database.
 
 SRAM clocks
 ~~~~~~~~~~~

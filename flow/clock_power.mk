@@ -22,3 +22,17 @@ clock-power: $(CLOCK_POWER_ODB) $(CLOCK_POWER_SIGNOFF)/parasitics/TT.spef \
 		|| { tail -5 $(CLOCK_POWER_LOG); exit 1; }
 	@grep -q '^clock network' $(CLOCK_POWER_LOG)
 	@sed -n '/^part /,$$p' $(CLOCK_POWER_LOG)
+
+# signoff's power by part: the SRAMs with their configured power apart, the clock network, and
+# registers and combinational logic by unit, with leakage by Vt
+POWER_SPLIT_NETLIST ?= build/flow/results/asap7/smr/base/6_final.v
+POWER_SPLIT_LOG ?= build/flow/power_split.log
+
+.PHONY: power-split
+power-split: $(POWER_SPLIT_NETLIST) $(CLOCK_POWER_SIGNOFF)/power/instances.tsv $(CLOCK_POWER_SIGNOFF)/report.json
+	mkdir -p $(dir $(POWER_SPLIT_LOG))
+	python3 tools/power_split.py --netlist $(POWER_SPLIT_NETLIST) \
+		--instances $(CLOCK_POWER_SIGNOFF)/power/instances.tsv --report $(CLOCK_POWER_SIGNOFF)/report.json \
+		--macro-mw $$(python3 -c "import tomllib; print(tomllib.load(open('signoff/smr.limits.toml', 'rb'))['power']['macro_mw']['fakeram_256x128'])") \
+		> $(POWER_SPLIT_LOG) || { cat $(POWER_SPLIT_LOG); exit 1; }
+	@cat $(POWER_SPLIT_LOG)

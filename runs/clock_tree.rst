@@ -426,3 +426,34 @@ free-register head 6, gate 126, builder 187, delay buffer 311, SRAM chain
 7. make clock-power split the clock network's 3.2899 mW as in the
 candidate run: tree buffers 2.6239, gates 0.0684, register clock pins
 0.5119, SRAM clock pins 0.0857 mW.
+
+Release 1.2 candidate: SRAM gates
+---------------------------------
+
+The first tree with the SRAM clock gates hung an ICGx1 ahead of each
+SRAM's BUFx6f. The gate took 34 ps and the buffer 43 ps at SS, and the
+SRAMs came 83.8 to 90.4 ps ahead of the register mean (FLW-0951 on five of
+them), below the window. An LVT ICGx1 ahead of the buffer gave about 98 ps,
+an ICGx5p33DC on the pin without the buffer 116.7 ps with a pin slew of
+48.8 ps (placement estimates on the same tree). The post-tree hook now sizes
+each gate on its pin (doc/floorplan.rst, SRAM clocks), and the tree step
+gave 115.1 to 119.3 ps with ICGx5p33DC on all seven.
+
+make clock-report-final on the candidate's final database (commit
+4f18f82), extracted::
+
+   corner  core_clk min / mean / max   spread   SRAM lead
+   SS      366.5 / 395.9 / 428.4       61.9     102.5-113.3
+   TT      274.2 / 303.6 / 333.7       59.5      70.6-81.8
+   FF      220.3 / 250.5 / 279.6       59.4      51.3-63.3
+
+The spread exceeds the 60 ps budget at SS. Against the tree step (28.6 ps
+at SS) the routed tree moved by channel: the half buffers' inputs came 24
+(west), 16 (east) and 7 ps (centre) later than their estimates, against 15,
+9 and 9 ps in release 1.1, while the centre channel's tap moved by 2 ps. The
+centre channel's branches therefore switch up to 25 ps before the mean, and
+the branches of the west channels up to 28 ps after it. runs/power.rst
+gives the wire and congestion figures and the hold buffers that the same
+shift cost at global routing. The release 1.1 plan's 30 ps allowance for
+the change from estimates to the routed tree does not hold on this
+placement.

@@ -1,12 +1,3 @@
-"""Split signoff's power analysis of the final database by part of the block.
-
-Each instance's internal, switching and leakage power comes from signoff's power/instances.tsv.
-The clock network is traced from the clock ports through buffers, inverters and clock gates.
-Registers belong to the unit that their name starts with. A combinational cell belongs to the unit
-of the nearest register, SRAM or output port that it drives, so logic between two units is counted
-with the unit that takes its result.
-"""
-
 import argparse
 import collections
 import json
@@ -41,8 +32,8 @@ def read_netlist(path):
             continue
         master, name, body = match.groups()
         pins = {}
-        for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)", body):
-            pins[pin] = net.strip().lstrip("\\")
+        for pin, connection in re.findall(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]+)\s*\)", body):
+            pins[pin] = [net.strip().lstrip("\\") for net in connection.strip("{} \n").split(",")]
         instances[name.lstrip("\\")] = (master, pins)
     if not instances:
         fail(f"no instances in {path}")
@@ -123,9 +114,10 @@ def main():
     # loads of each net
     loads = collections.defaultdict(list)
     for name, (master, pins) in instances.items():
-        for pin, net in pins.items():
+        for pin, nets in pins.items():
             if pin not in OUTPUT_PINS:
-                loads[net].append((name, pin))
+                for net in nets:
+                    loads[net].append((name, pin))
 
     # clock network from the clock ports
     clock_cells = set()
@@ -141,32 +133,35 @@ def main():
             if re.match(r"(BUF|INV|HB|CKINV)", master) or (master.startswith("ICG") and pin == "CLK"):
                 clock_cells.add(name)
                 for output in ("Y", "GCLK"):
-                    if output in pins:
-                        pending.append(pins[output])
+                    pending.extend(pins.get(output, []))
     if not clock_cells:
         fail("no clock network traced from the clock ports")
 
-    # unit of each combinational cell, from what it drives
+    # A combinational cell goes with the unit of the first register, SRAM, clock gate or output port
+    # that it drives, so logic between two units is counted with the unit that takes its result.
     memo = {}
 
     def driven_unit(name, depth=0):
         if name in memo:
             return memo[name]
         master, pins = instances[name]
-        if is_register(master) or is_macro(master):
+        if is_register(master) or is_macro(master) or master.startswith("ICG"):
             return unit_of(name)
         memo[name] = None
         if depth > 200:
             return None
         found = None
-        for pin, net in sorted(pins.items()):
+        for pin, nets in sorted(pins.items()):
             if pin not in OUTPUT_PINS:
                 continue
-            if net in output_ports:
-                found = "(ports)"
-                break
-            for load, load_pin in sorted(loads[net]):
-                found = driven_unit(load, depth + 1)
+            for net in nets:
+                if net in output_ports or net.split("[")[0] in output_ports:
+                    found = "(ports)"
+                    break
+                for load, load_pin in sorted(loads[net]):
+                    found = driven_unit(load, depth + 1)
+                    if found:
+                        break
                 if found:
                     break
             if found:
@@ -222,8 +217,8 @@ def main():
     macro_total = sum(macro_sum)
     print(f"{'srams':24s} {macro_sum[0]:9.4f} {macro_sum[1]:9.4f} {macro_sum[2]:9.4f} {macro_total:9.4f}")
     configured = args.macro_mw * len(macros)
-    print(f"of which the configured {args.macro_mw:g} mW each: {configured:.4f} mW; "
-          f"the view's own: {macro_total - configured:.4f} mW")
+    print(f"signoff's macro_power_mw {figure('macro_power_mw')} is the view's own {macro_total:.4f} mW above "
+          f"and the configured {args.macro_mw:g} mW of each SRAM, {configured:.4f} mW")
     print()
     print(f"{'unit':24s} {'part':14s} {'cells':>6s} {'internal':>9s} {'switching':>9s} {'leakage':>9s} {'total mW':>9s}")
     for (unit, kind), (internal, switching, leakage, count) in sorted(parts.items(), key=lambda item: -sum(item[1][:3])):

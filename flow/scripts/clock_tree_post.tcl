@@ -240,6 +240,72 @@ proc load_pins {net} {
     return $loads
 }
 
+# The builder builds every level from BUFx12, whose internal energy per edge is about three times a
+# BUFx4's at the same load, and a leaf drives at most 16 registers within 20 um. Each leaf buffer
+# takes the smallest of BUFx4, BUFx6f and BUFx12 that keeps the slew at its registers within 40 ps
+# at SS. Every size is tried on all leaves at once, since a leaf's size changes only its own
+# registers' slew, and the branches are balanced afterwards on the sized leaves.
+set leaf_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set leaf_slew_max 40.0
+set leaves {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf* $name] && ![string match *_split_* $name]} {
+        continue
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set pins {}
+    set leaf 1
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        if {[regexp {^(SDF|DFF)} [[$load getMaster] getName]]} {
+            lappend pins [sta_pin $iterm]
+        } elseif {![string match clkload* [$load getName]]} {
+            set leaf 0
+        }
+    }
+    if {$leaf && [llength $pins] > 0} {
+        lappend leaves [list $inst $pins]
+    }
+}
+set leaf_slews {}
+foreach size $leaf_sizes {
+    set master [[ord::get_db] findMaster $size]
+    foreach leaf $leaves {
+        [lindex $leaf 0] swapMaster $master
+    }
+    estimate_parasitics -placement
+    report_worst_slack -max
+    foreach leaf $leaves {
+        set slew 0.0
+        foreach pin [lindex $leaf 1] {
+            set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+        }
+        dict lappend leaf_slews [[lindex $leaf 0] getName] $slew
+    }
+}
+set leaf_count {}
+foreach leaf $leaves {
+    set inst [lindex $leaf 0]
+    set chosen [lindex $leaf_sizes end]
+    foreach size $leaf_sizes slew [dict get $leaf_slews [$inst getName]] {
+        if {$slew <= $leaf_slew_max} {
+            set chosen $size
+            break
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $chosen]
+    dict incr leaf_count $chosen
+}
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 953 "clock tree: [llength $leaves] leaf buffers sized: $leaf_count"
+
 # one delay buffer in front of some pins, beside a cell
 proc add_delay {loads near} {
     global delay_cell delays

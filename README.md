@@ -81,6 +81,44 @@ none, and so did the report targets run after it in the same build folder
 (runs/release.rst).
 
 
+## Release 1.2, in progress
+
+Release 1.2 recovers power. Each SRAM is clocked through a clock gate of
+its own, open only in the cycles whose chip enable reaches the macro
+(doc/specification.rst, SRAM clocks, and doc/floorplan.rst, SRAM clocks),
+since the SRAM view charges 2.69 pJ a cycle whatever its chip enable and
+the workload accesses each SRAM on 0.4 to 1.8% of its cycles (make
+sram-access). This is an RTL change after freeze, at commit 4f18f82, for
+that reason. runs/power.rst splits release 1.1's power by part and gives
+the candidate run of 4f18f82 against it:
+
+| Figure | Release 1.1 | Candidate of 4f18f82 | Target of release 1.2 |
+| --- | --- | --- | --- |
+| Power on the workload | 53.37 mW | 34.97 mW | at most 36 mW |
+| SRAMs' own power (signoff's SRAM power less 3 mW each) | 19.76 mW | 1.20 mW | at most 2.0 mW |
+| clock_power_mw | 3.29 mW | 3.35 mW | not above 3.29 mW |
+| Setup at SS / hold at FF | +31.7 ps / +4.2 ps | +29.3 ps / +4.0 ps | at least +20 ps / not negative |
+| core_clk register spread at SS, routed | 37.4 ps | 61.9 ps | at most 60 ps |
+| SRAM lead at SS, routed | 104.7 to 116.7 ps | 102.5 to 113.3 ps | 90 to 130 ps |
+| Hold buffers | 797 | 1,037 | at most 1,000 |
+| SLVT share | 12.8% | 9.2% | at most 35% |
+| Placed cells | 42,976 | 42,845 | |
+
+The candidate's signoff run passed 28 checks, and failed only its record
+check, whose runs/signoff.csv is still release 1.1's; every own check and
+negative test passed. Three of its figures miss. The spread and the hold
+buffers miss for one cause: the long top-tree nets from the centre buffer
+to the west and east halves came out of routing up to 24 ps slower than
+their estimates, while the centre channel did not move, so its registers
+switch about 20 ps early and the SRAM write data from them lost hold slack
+at global routing (runs/clock_tree.rst, runs/power.rst). A trim of the
+taps on a first global route was tried and not kept, because global-route
+parasitics misplace the channels (runs/power.rst). clock_power_mw misses by
+0.06 mW because the builder's trees, all BUFx12, grew with the new
+placement; sizing their 645 leaf buffers to BUFx4 or BUFx6f, the next
+cause of runs/power.rst, took 0.82 mW off them at the tree step. Release
+1.1 stays the signed-off release until a release run of 1.2 passes.
+
 ## Targets and results
 
 Figures come from the release 1.1 run of commit 08cbf7f (runs/release.rst)
@@ -128,6 +166,15 @@ areas: core 339.120 x 84.510 um (28,659.0 um2, 313 rows), die 343.172 x
 flops and 15,049.4 um2 with the SRAMs, 53.2% of the core.
 
 ## Open items
+
+- Release 1.2 is not released. Its candidate misses the register spread
+  (61.9 ps at SS, routed), the hold buffer count (1,037) and clock_power_mw
+  (3.35 mW), as the Release 1.2 section says. The leaf buffer sizing is in
+  the flow from its tree step on, but has no routed run yet, and no step
+  trims the tree on the routed database.
+- make sram-reset finds no access late in a reset, but no bench run lines a
+  reset up with an access already issued, so the one access that the
+  specification lets complete is never seen.
 
 - Findings of the clock tree plan's review that were answered by
   measurement and not by a change (doc/design_review.rst): the SRAM chains
@@ -200,7 +247,8 @@ checkout; `make` rebuilds every result from committed files.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | the flow stages (ORFS with the project's hooks, and the ECO stage on the routed database); a stage whose inputs have the recorded content is kept whatever the files' dates (flow/stage_stamps.py) |
 | `make clock-report`, `clock-report-final` | insertion, spread, SRAM offsets and clock slew at SS, TT and FF after the tree and on the final database, and the clock nets by level with their rules |
 | `make hold-change` | each endpoint's hold slack at FF from the tree step to the final database, by endpoint kind, the measure behind the repair margins (runs/hold.rst) |
-| `make clock-power` | the clock network's share of signoff's power analysis, split into tree buffers, clock gates and register and SRAM clock pins (after make signoff) |
+| `make clock-power` | the clock network's share of signoff's power analysis, split into tree buffers, clock gates, SRAM chains and register and SRAM clock pins (after make signoff) |
+| `make power-split` | signoff's power by part: each SRAM with the configured 3 mW apart, the clock network, registers and combinational logic by unit, and leakage by Vt (after make signoff) |
 | `make placed-timing`, `make cts-timing` | OpenSTA on the placed database (SS) and after the clock tree (SS and FF) |
 | `make check-floorplan`, `check-floorplan-final` | hold the placed or final design to the floorplan and scan targets |
 | `make scan-shift`, `reset-sim`, `loop-latency`, `stage-trace`, `sram-reset`, `vt-mix`, `fanout` | the own checks (checks/); each has a `test-` target that passes only where the check fails on a bad input |
