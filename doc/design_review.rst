@@ -352,3 +352,9 @@ The first build with the gates also left every SRAM 84 to 90 ps ahead of the
 register mean, below the window, because the gate (34 ps) and the BUFx6f
 (43 ps) were slower than the BUFx2 and BUFx6f of release 1.1 (runs/power.rst).
 The gate now drives the pin and is sized for the lead.
+
+The covering runs of G1 to G10 are those of the release 1.2 candidate of
+commit 4f18f82: its tree step (the FLW lines), its signoff run, which
+passed slack, clocks, sdc and constrained in both modes, and make
+sram-reset among its own checks (runs/power.rst, runs/clock_tree.rst). The
+release run of 1.2 is still to come.

@@ -131,9 +131,27 @@ VDD    0.80% (5.62 mV)   3%     2.20% (15.4 mV)
 VSS    0.70% (4.88 mV)   3%     2.30% (16.1 mV)
 =====  ================  =====  ====================
 
-The block draws 53.4 mW on the testbench workload at 1 GHz (TT), 40.8 mW of
-it in the SRAMs and 3.3 mW in the clock network (signoff power of the
-release run).
+The block draws 53.4 mW on the testbench workload at 1 GHz (TT) in release
+1.1, by part as follows (signoff power of a rebuild of release 1.1 whose
+power equals the release run's, split by make power-split and make
+clock-power, runs/power.rst).
+
+=========================================  =========
+Part                                       mW
+=========================================  =========
+SRAMs, the specification's 3 mW each       21.00
+SRAMs, their view's own power              19.76
+clock network                               3.29
+registers                                   4.36
+combinational logic                         4.96
+=========================================  =========
+
+Of the SRAM view's 19.76 mW, 18.83 mW is the internal power of the clock
+pins, which the view charges on every clock edge, and 0.90 mW is leakage.
+The IR drop above takes the SRAMs at the view's power plus the 3 mW each.
+Release 1.2 clocks each SRAM only in the cycles that access it, which
+brought the block to 35.0 mW and the SRAM view's share to 1.20 mW in its
+candidate run (runs/power.rst). Those figures are not released yet.
 
 Clocks
 ------

@@ -276,3 +276,63 @@ without taps, fill or decap.
      - 42,976
      - 6,197
      - release.rst, clock_tree.rst, hold.rst
+   * - release 1.1 rebuild for the power split
+     - 6549146 (make finish, empty folder; signoff run --only power,ir)
+     - 14
+     - GDS, power and IR
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - 42,976
+     - 6,197
+     - power.rst
+   * - SRAM gates, first tree
+     - working tree before 4f18f82
+     - 14
+     - clock tree (stopped at global routing)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+     - clock_tree.rst
+   * - release 1.2 candidate
+     - 4f18f82 (make signoff, empty folder)
+     - 14
+     - GDS, signoff run, own checks
+     - +29.3
+     - 0
+     - +4.0
+     - 0
+     - 0 router, 0 deck
+     - 42,845
+     - 6,159
+     - power.rst, clock_tree.rst
+   * - leaf buffers sized
+     - working tree before 25154da (placement of 4f18f82, 6 threads)
+     - 14
+     - clock tree
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - not read
+     - power.rst
+   * - tap trim on a first global route
+     - working tree before 25154da (tree of the row above)
+     - 14
+     - global routing (stopped)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - not read
+     - power.rst
