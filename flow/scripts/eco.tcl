@@ -148,6 +148,94 @@ extract $::env(ECO_IN) ${work}_before.spef
 set ::clock_tree_built 1
 source $::env(SMR_SDC)
 set_propagated_clock [all_clocks]
+
+# clock trim
+# The long top-tree nets from the centre buffer to the west and east halves can come out of routing
+# slower than their estimates while the centre channel, fed over a short net, does not move, so its
+# registers switch early (runs/clock_tree.rst). Each tap whose registers switch more than 8 ps before
+# the latest channel's, on the extracted parasitics, gets BUFx2 pads ahead of it, about 21 ps each.
+source [file join [file dirname [info script]] clock_arrivals.tcl]
+
+proc registers_below {net} {
+    set pins {}
+    if {$net eq "NULL"} {
+        return $pins
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master]} {
+            lappend pins [get_pins [$inst getName]/CLK]
+        } elseif {[regexp {^(BUF|INV)} $master]} {
+            lappend pins {*}[registers_below [[$inst findITerm Y] getNet]]
+        } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend pins {*}[registers_below [[$inst findITerm GCLK] getNet]]
+        }
+    }
+    return $pins
+}
+
+proc channel_means {taps} {
+    report_worst_slack -max
+    set means {}
+    foreach tap $taps {
+        set arrivals [lmap pin [lindex $tap 1] {rise_arrival $pin}]
+        lappend means [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    }
+    return $means
+}
+
+set taps {}
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_tap_c[0-9]+$} [$inst getName]]} {
+        lappend taps [list $inst [registers_below [[$inst findITerm Y] getNet]]]
+    }
+}
+set means [channel_means $taps]
+set latest [tcl::mathfunc::max {*}$means]
+set trim {}
+foreach tap $taps mean $means {
+    set early [expr {$latest - $mean}]
+    set count [expr {$early > 8.0 ? int($early / 21.0 + 0.5) : 0}]
+    note [format "clock trim: %s registers %.1f ps before the latest channel, %d pads" \
+        [[lindex $tap 0] getName] $early $count]
+    if {$count > 0} {
+        lappend trim [list [lindex $tap 0] $count]
+    }
+}
+set trimmed [expr {[llength $trim] > 0}]
+if {$trimmed} {
+    remove_fillers
+    lassign [netlist_state] nets_before cells_before
+    global_route -start_incremental
+    set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    foreach entry $trim {
+        lassign $entry tap count
+        set input [$tap findITerm A]
+        set feed [$input getNet]
+        for {set index 0} {$index < $count} {incr index} {
+            set name clock_delay_[$tap getName]_eco_$index
+            set pad [odb::dbInst_create $block $pad_master $name]
+            set net [odb::dbNet_create $block ${name}_net]
+            $net setSigType CLOCK
+            [$pad findITerm A] connect $feed
+            [$pad findITerm Y] connect $net
+            $pad setLocation {*}[$tap getLocation]
+            $pad setPlacementStatus PLACED
+            assign_ndr -ndr clock_top -net ${name}_net
+            set feed $net
+        }
+        $input disconnect
+        $input connect $feed
+    }
+    global_connect
+    set means [channel_means $taps]
+    note [format "clock trim: channel means now %.1f to %.1f ps" [tcl::mathfunc::min {*}$means] \
+        [tcl::mathfunc::max {*}$means]]
+}
 set before [figures]
 
 # Vt swaps
@@ -364,7 +452,7 @@ proc misses {found} {
 # Where the swaps leave nothing over a limit, or where buffering is not enabled, the database keeps its
 # placement and wires.
 set left [misses $vt_figures]
-if {$left == 0 || $::env(ECO_ROUTE) != 1} {
+if {!$trimmed && ($left == 0 || $::env(ECO_ROUTE) != 1)} {
     if {$left == 0} {
         note "no miss left after the Vt swaps: placement and routing kept"
     } else {
@@ -380,9 +468,11 @@ note "$left misses left after the Vt swaps: buffering and incremental route"
 set before $vt_figures
 
 # repair
-remove_fillers
-lassign [netlist_state] nets_before cells_before
-global_route -start_incremental
+if {!$trimmed} {
+    remove_fillers
+    lassign [netlist_state] nets_before cells_before
+    global_route -start_incremental
+}
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set design_arguments {}
