@@ -214,7 +214,7 @@ Balancing
 ~~~~~~~~~
 
 Branches are balanced in four steps on placement estimates at SS, in this
-order.
+order, and trimmed once more on the routed tree.
 
 #. Levels. A branch's own latency runs from its head's clock input to the
    middle of its registers' arrivals. It is about 30 ps for a gate with a few
@@ -257,8 +257,20 @@ a known layer.
 With the sized leaves of release 1.2 the widest branch is 24.5 ps at the
 tree step, 9.5 ps over its share, and in the release 1.2 candidate the
 routed tree moved by channel more than the 30 ps allowed (runs/clock_tree.rst),
-so the budget no longer holds by construction. The spread is open until the
-tree is trimmed on the routed database.
+so the budget no longer holds by construction.
+
+The routed trim. From release 1.2 the ECO stage, which reads the same
+extraction as sign-off, measures each channel's register mean at SS below
+its tap before it changes anything. Each tap whose registers switch more
+than 8 ps before the latest channel's gets BUFx2 pads ahead of it, as many
+as bring it nearest in steps of about 21 ps, under the top tree's
+non-default rule. The stage then repairs and reroutes as for any other
+miss. The channels move as a whole, so the width of each branch is kept,
+and the trim takes back what routing moved by channel: on the release 1.2
+candidate's routed database it padded six taps (the centre channel was 32.2
+ps early) and left the channel means within 18.9 ps (runs/clock_tree.rst).
+Its step is coarse, and a trimmed channel launches later into the others,
+which cost that run 7.6 ps of setup.
 
 SRAM clocks
 ~~~~~~~~~~~

@@ -457,3 +457,30 @@ gives the wire and congestion figures and the hold buffers that the same
 shift cost at global routing. The release 1.1 plan's 30 ps allowance for
 the change from estimates to the routed tree does not hold on this
 placement.
+
+Release 1.2 candidate: routed trim
+----------------------------------
+
+The ECO stage's trim (doc/floorplan.rst, Balancing) was first run on a copy
+of the candidate's routed database (commit 4f18f82 with the trim added to
+flow/scripts/eco.tcl, make finish from the copied build folder). Before it
+changed anything, the channels' register means at SS on the extracted
+parasitics stood this far before the latest channel's::
+
+   tap           early (ps)   pads
+   clock_tap_c4  32.2         2
+   clock_tap_c7  19.4         1
+   clock_tap_c0  12.4         1
+   clock_tap_c6  10.6         1
+   clock_tap_c2  10.5         1
+   clock_tap_c5   9.6         0
+   clock_tap_c1   3.1         0
+
+With the six pads the channel means lay between 398.0 and 416.9 ps, still
+18.9 ps apart, since the step is about 21 ps. The stage's repair and
+incremental route then rerouted 157 nets with no router or antenna
+violation, in 32 minutes. The stage's own figures at SS went from +28.9 to
++21.3 ps of setup slack and at FF from +0.9 to +0.6 ps of hold slack. The
+routed spread of that database was not measured: the session that ran it
+ended before make clock-report-final had run. The release run gives the
+spread with the trim and the sized leaves together.
