@@ -188,6 +188,7 @@ proc channel_means {taps} {
     return $means
 }
 
+# The trim runs in the first round only (ECO_TRIM = 1); a later round reports the channels.
 set taps {}
 foreach inst [$block getInsts] {
     if {[regexp {^clock_tap_c[0-9]+$} [$inst getName]]} {
@@ -199,7 +200,7 @@ set latest [tcl::mathfunc::max {*}$means]
 set trim {}
 foreach tap $taps mean $means {
     set early [expr {$latest - $mean}]
-    set count [expr {$early > 8.0 ? int($early / 21.0 + 0.5) : 0}]
+    set count [expr {$::env(ECO_TRIM) == 1 && $early > 8.0 ? int($early / 21.0 + 0.5) : 0}]
     note [format "clock trim: %s registers %.1f ps before the latest channel, %d pads" \
         [[lindex $tap 0] getName] $early $count]
     if {$count > 0} {
@@ -488,7 +489,9 @@ repair_design {*}$design_arguments -verbose
 # are extracted, so no estimate error needs covering, and a margin would rework every path within it.
 set setup_margin [tcl::mathfunc::max 0.0 \
     [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {lindex [dict get $before $corner setup] 0}]]]
-set hold_margin [tcl::mathfunc::max 0.0 \
+# A round whose route is the last may move hold by a few ps, so it repairs hold up to a floor
+# (ECO_HOLD_FLOOR) where the slack before was lower.
+set hold_margin [tcl::mathfunc::max $::env(ECO_HOLD_FLOOR) \
     [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {lindex [dict get $before $corner hold] 0}]]]
 note [format "setup repaired up to %.2f ps, hold up to %.2f ps" $setup_margin $hold_margin]
 repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(TNS_END_PERCENT) -verbose
