@@ -135,3 +135,24 @@ make hold-change on the release 1.1 run of commit 08cbf7f
 (runs/release.rst) gave the same table as the candidate run, and that
 run's final database holds the same 797 hold buffers (610 at the tree,
 184 at global routing, 3 in the ECO stage).
+
+Release 1.2
+-----------
+
+In the release 1.2 candidate of 4f18f82 (SRAM clock gates, leaves all
+BUFx12) the tree step inserted 491 hold buffers and global routing 546
+(runs/power.rst). With the sized leaves, in the first release run of
+0610192 (runs/release.rst), the tree step inserted 577 and global routing
+141, and the ECO stage's two rounds (2ca0400, runs/release.rst) 3 more, so
+that database holds 721.
+
+Tried and not kept: no hold repair at global routing. On a copy of the
+first release run's tree-step database, a hook before global routing
+limited the flow's repair there to setup, and the run went on to the ECO
+stage of 0610192 (one round) at 6 threads. The ECO stage then found 37 hold
+misses at FF (worst -7.8 ps on extracted parasitics), inserted 43 cells, and
+its route left 4 misses at -6.2 ps; the final database held 614 hold
+buffers (577 at the tree, 37 in the ECO stage). It saves about 100 buffers,
+but moves the repair to the ECO stage, whose route moves hold by a few ps
+again, and the release run meets the 1,000 buffers without it. The hook is
+not in the flow.

@@ -359,3 +359,84 @@ for none::
 
    stage_stamps: finish kept (14 files)
    finish kept
+
+Release 1.2 first release run (not released)
+--------------------------------------------
+
+The first release run of release 1.2 was one `make signoff
+SIGNOFF_FLAGS=--record` of commit 0610192 from a clean checkout beside the
+locked limits into an empty build folder, at 8 threads (FLOW_CORES = 8), in
+a bare environment (env -i with PATH, FLOW_HOME, TERM and an empty HOME). It
+holds the SRAM clock gates (4f18f82), the sized leaf clock buffers (25154da)
+and the ECO stage's routed trim (0610192). It started at 19:21 and ended at
+23:01 (3 h 40 min) with SIGNOFF FAIL on one check::
+
+   SIGNOFF FAIL smr (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   fail hold/func/FF: -0.003319 ns (at least 0), scan_in[1] to u_regs.access_rdata[13]$_DFF_P_/SI;
+        1 of 12415 endpoints miss (hold/shift/FF the same)
+   setup/func/SS   +24.5 ps
+   power           34.14 mW at TT on the workload, clock network 2.54 mW, SRAMs 22.20 mW
+   placed cells    42,487, 6,050.0 um2, wire 349,935 um
+   clock skew      44.8 ps (clock_skew_ns), clock slew 32.0 ps, port skew 27.8 ps
+   ir              0.59% (4.16 mV)
+
+Every own check and negative test passed in the same run. runs/signoff.csv
+and runs/layout.png were not taken from it, since sign-off failed.
+
+Stage ends (wall clock)::
+
+   synthesis 19:24   floorplan 19:27   placement 19:37   tree 19:51
+   global route 20:29   detailed route 21:27   ECO stage 22:03   signoff run to 22:38
+
+The tree step inserted 577 hold buffers and global routing 141 (718 in the
+final database, read by instance name). Global routing reported GRT-0273
+(a rule disabled to reduce congestion) for one gate net; the final
+database holds the same clock rules as the tree step's, and two clock nets
+have had none since the tree step (make clock-report-final, level delay
+227 of 228, and the net behind repair_design's repeater wire5981, which
+stands on the root net 90 um from the west edge).
+
+The ECO stage's trim found clock_tap_c2 15.3, c4 13.9 and c0 13.4 ps before
+the latest channel, padded each with one BUFx2, and gave channel means of
+381.7 to 395.6 ps on placement estimates for the new nets. Its figures::
+
+   corner check                before  count      after  count
+   slow   setup                 33.16      0      24.51      0
+   slow   hold                   5.24      0       4.46      0
+   fast   hold                   0.21      0      -5.79      3
+   cells added 7, resized 2, removed 0; nets with changed or moved pins 22
+   nets rerouted 22, router violations 0, antenna violations 0
+   run time 35.1 min, peak memory 10.8 GB
+
+The "before" figures are taken after the trim, on estimates for the pads'
+nets, and the stage repaired hold up to the 0.21 ps it found. Once the
+pads were routed and the database extracted again, the trimmed channels
+had moved further: a second look at the same database found clock_tap_c0
+now the latest channel and clock_tap_c1 18.3 ps before it. Hold at FF fell
+by 6.0 ps to -5.79 ps on three scan-input endpoints, and the stage, which
+made one round, left them. sign-off read -3.3 ps on one of them.
+
+make clock-report-final on this run's final database::
+
+   corner  core_clk min / mean / max   spread   SRAM lead
+   SS      370.1 / 390.3 / 418.4       48.3     113.5-120.9
+   TT      283.0 / 296.4 / 316.4       33.4      77.0-85.1
+   FF      230.1 / 242.3 / 263.8       33.7      55.1-63.5
+
+make clock-power::
+
+   part                   group        count   internal  switching    leakage   total mW
+   tree buffers           clock         1404     1.0842     0.8607     0.0048     1.9497
+   clock gates            clock          129     0.0619     0.0078     0.0000     0.0698
+   sram chains            clock            7     0.0072     0.0000     0.0001     0.0072
+   register clock pins    clock         5699     0.0000     0.5119     0.0000     0.5119
+   sram clock pins        clock            7     0.0000     0.0013     0.0000     0.0013
+   clock network          clock         1540     1.1533     1.3817     0.0048     2.5398
+   register clock pins    sequential    5699     2.5128     0.0000     0.0000     2.5128
+   sram clock pins        macro            7     0.2804     0.0000     0.0000     0.2804
+
+The builder's 841 buffers, with the leaves sized, draw 1.763 mW (make
+power-split's instance figures summed by name; 2.590 mW in the candidate
+of 4f18f82, all BUFx12). make power-split gives the seven SRAMs 1.1965 mW
+of their own, as in that candidate.
