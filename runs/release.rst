@@ -440,3 +440,41 @@ The builder's 841 buffers, with the leaves sized, draw 1.763 mW (make
 power-split's instance figures summed by name; 2.590 mW in the candidate
 of 4f18f82, all BUFx12). make power-split gives the seven SRAMs 1.1965 mW
 of their own, as in that candidate.
+
+Release 1.2 candidate: second ECO round
+---------------------------------------
+
+Commit 2ca0400 runs the ECO stage in two rounds (flow/eco.mk): the first,
+with the trim, as before; the second, without it, repairs on a fresh
+extraction what the first round's route left, with a hold floor of
+ECO_HOLD_MARGIN (2 ps). The first round of 2ca0400 runs the same code as
+0610192's single round, so its result was taken from the first release
+run: a copy of that run's build folder with the ECO result renamed as the
+first round's, the second round run by hand with the arguments of
+flow/eco.mk at 8 threads, its stage recorded, and `make signoff` run in
+that folder. The second round::
+
+   clock trim: off; channels before the latest (clock_tap_c0): c1 18.3,
+      c7 15.8, c6 13.6, c3 12.3, c5 10.0, c2 6.7, c4 4.9 ps
+   corner check                before  count      after  count
+   slow   setup                 24.51      0      27.76      0
+   slow   hold                   4.46      0       4.46      0
+   fast   hold                  -3.87      1       2.33      0
+   cells added 3, resized 0, removed 0; nets with changed or moved pins 6
+   nets rerouted 6, router violations 0, antenna violations 0
+   run time 34.8 min, peak memory 10.7 GB
+
+It moved one cell toward SLVT for setup. signoff passed 28 checks and
+failed only its record check, whose runs/signoff.csv is release 1.1's::
+
+   SIGNOFF FAIL smr (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   setup +27.8 ps at SS, hold +2.6 ps at FF
+   power 34.139 mW, clock_power_mw 2.540 mW, macro_power_mw 22.196 mW
+   placed cells 42,490, 6,050.2 um2, wire 349,936 um, 721 hold buffers
+   clock skew 44.8 ps, clock slew 32.0 ps, port skew 27.8 ps, IR drop 0.59%
+
+This is a candidate, not a release run: a release run of 2ca0400 from a
+clean checkout should repeat the first release run's stages up to the ECO
+stage and these figures after it, since the flow repeats at a fixed thread
+count, but that has not been run.

@@ -89,35 +89,44 @@ its own, open only in the cycles whose chip enable reaches the macro
 since the SRAM view charges 2.69 pJ a cycle whatever its chip enable and
 the workload accesses each SRAM on 0.4 to 1.8% of its cycles (make
 sram-access). This is an RTL change after freeze, at commit 4f18f82, for
-that reason. runs/power.rst splits release 1.1's power by part and gives
-the candidate run of 4f18f82 against it:
+that reason. runs/power.rst splits release 1.1's power by part. The next
+cause that it names, the builder's clock buffers, all BUFx12, is recovered
+by sizing the leaf buffers after the builder (25154da). The ECO stage trims
+the clock taps on the routed database (0610192) and, since the trim's
+route moves hold again, repairs in a second round on a fresh extraction
+(2ca0400).
 
-| Figure | Release 1.1 | Candidate of 4f18f82 | Target of release 1.2 |
-| --- | --- | --- | --- |
-| Power on the workload | 53.37 mW | 34.97 mW | at most 36 mW |
-| SRAMs' own power (signoff's SRAM power less 3 mW each) | 19.76 mW | 1.20 mW | at most 2.0 mW |
-| clock_power_mw | 3.29 mW | 3.35 mW | not above 3.29 mW |
-| Setup at SS / hold at FF | +31.7 ps / +4.2 ps | +29.3 ps / +4.0 ps | at least +20 ps / not negative |
-| core_clk register spread at SS, routed | 37.4 ps | 61.9 ps | at most 60 ps |
-| SRAM lead at SS, routed | 104.7 to 116.7 ps | 102.5 to 113.3 ps | 90 to 130 ps |
-| Hold buffers | 797 | 1,037 | at most 1,000 |
-| SLVT share | 12.8% | 9.2% | at most 35% |
-| Placed cells | 42,976 | 42,845 | |
+The first release run, of commit 0610192 from a clean checkout into an
+empty build folder, ended SIGNOFF FAIL: hold at FF was -3.3 ps on one
+scan-input endpoint after the ECO stage's single round (runs/release.rst).
+Its other figures met every target of the release. The second round of
+2ca0400 was then run on a copy of that run's build folder: it read -3.9 ps
+on the same endpoint, buffered it, and signoff passed 28 checks there, all
+but its record check, whose runs/signoff.csv is still release 1.1's. That
+candidate is not a release run, and release 1.2 is released only once one
+`make signoff` of 2ca0400 or later from a clean checkout passes.
 
-The candidate's signoff run passed 28 checks, and failed only its record
-check, whose runs/signoff.csv is still release 1.1's; every own check and
-negative test passed. Three of its figures miss. The spread and the hold
-buffers miss for one cause: the long top-tree nets from the centre buffer
-to the west and east halves came out of routing up to 24 ps slower than
-their estimates, while the centre channel did not move, so its registers
-switch about 20 ps early and the SRAM write data from them lost hold slack
-at global routing (runs/clock_tree.rst, runs/power.rst). A trim of the
-taps on a first global route was tried and not kept, because global-route
-parasitics misplace the channels (runs/power.rst). clock_power_mw misses by
-0.06 mW because the builder's trees, all BUFx12, grew with the new
-placement; sizing their 645 leaf buffers to BUFx4 or BUFx6f, the next
-cause of runs/power.rst, took 0.82 mW off them at the tree step. Release
-1.1 stays the signed-off release until a release run of 1.2 passes.
+| Figure | Release 1.1 | First release run (0610192) | Candidate (2ca0400) | Target of release 1.2 |
+| --- | --- | --- | --- | --- |
+| Power on the workload | 53.37 mW | 34.14 mW | 34.14 mW | at most 36 mW |
+| SRAMs' own power (signoff's SRAM power less 3 mW each) | 19.76 mW | 1.20 mW | 1.20 mW | at most 2.0 mW |
+| clock_power_mw | 3.29 mW | 2.54 mW | 2.54 mW | not above 3.29 mW |
+| Builder's clock buffers (make power-split) | 2.45 mW | 1.76 mW | | next cause |
+| Setup at SS / hold at FF | +31.7 ps / +4.2 ps | +24.5 ps / -3.3 ps | +27.8 ps / +2.6 ps | at least +20 ps / not negative |
+| core_clk register spread at SS, routed | 37.4 ps | 48.3 ps | | at most 60 ps |
+| SRAM lead at SS, routed | 104.7 to 116.7 ps | 113.5 to 120.9 ps | | 90 to 130 ps |
+| Hold buffers | 797 | 718 | 721 | at most 1,000 |
+| SLVT share | 12.8% | 9.3% | | at most 35% |
+| Placed cells | 42,976 | 42,487 | 42,490 | |
+| IR drop | 0.80% | 0.59% | 0.59% | 3% |
+
+Figures of the first release run come from its signoff report, make
+clock-report-final, make clock-power and make power-split on its build
+folder; those of the candidate from its signoff report, and its clock tree
+is the first run's, since the second round touched six data nets. Every
+own check and negative test passed in both. The SRAMs' own power is
+accounted for: 0.280 mW on their clock pins for 3,270 access cycles at
+2.69 pJ, 0.902 mW leakage and 0.014 mW on the other pins.
 
 ## Targets and results
 
@@ -167,11 +176,19 @@ flops and 15,049.4 um2 with the SRAMs, 53.2% of the core.
 
 ## Open items
 
-- Release 1.2 is not released. Its candidate misses the register spread
-  (61.9 ps at SS, routed), the hold buffer count (1,037) and clock_power_mw
-  (3.35 mW), as the Release 1.2 section says. The leaf buffer sizing is in
-  the flow from its tree step on, but has no routed run yet, and no step
-  trims the tree on the routed database.
+- Release 1.2 is not released. Its first release run (0610192) failed
+  sign-off on one hold endpoint (-3.3 ps at FF); the ECO stage's second
+  round of 2ca0400 mends it on a copy of that run's build folder, but no
+  release run of 2ca0400 has run yet.
+- The ECO stage's trim steps by one BUFx2, about 21 ps. In the first
+  release run it padded three channels that were 13 to 15 ps early; once
+  routed, the channel means spread over 18.3 ps against 15.3 ps before the
+  trim, and setup fell from +33.2 to +24.5 ps. The register spread (48.3 ps
+  at SS) meets its limit with the trim as it is.
+- Two clock nets have had no spacing rule since the tree step: one net of a
+  delay chain (clock_delay_986079) and the root net's part behind
+  repair_design's repeater wire5981, which stands on the root net 90 um
+  from the west edge.
 - make sram-reset finds no access late in a reset, but no bench run lines a
   reset up with an access already issued, so the one access that the
   specification lets complete is never seen.
