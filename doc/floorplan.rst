@@ -270,7 +270,14 @@ and the trim takes back what routing moved by channel: on the release 1.2
 candidate's routed database it padded six taps (the centre channel was 32.2
 ps early) and left the channel means within 18.9 ps (runs/clock_tree.rst).
 Its step is coarse, and a trimmed channel launches later into the others,
-which cost that run 7.6 ps of setup.
+which cost that run 7.6 ps of setup. In the first release run of release
+1.2 it padded three channels 13 to 15 ps early with one BUFx2 each; once
+the pads were routed, the channel means spread over 18.3 ps against 15.3 ps
+before, and hold at FF fell by 6 ps (runs/release.rst). The ECO stage
+therefore runs a second round without the trim, which repairs on a fresh
+extraction what the first round's route left. A trim in finer steps, or one
+that pads only a channel early by more than the pads' routing error, would
+serve better; neither is in the flow.
 
 SRAM clocks
 ~~~~~~~~~~~

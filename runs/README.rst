@@ -336,3 +336,39 @@ without taps, fill or decap.
      - not read
      - not read
      - power.rst
+   * - release 1.2, first release run
+     - 0610192 (make signoff --record, clean checkout, empty folder; SIGNOFF FAIL)
+     - 14
+     - GDS, signoff run, own checks
+     - +24.5
+     - 0
+     - -3.3
+     - 0
+     - 0 router, 0 deck
+     - 42,487
+     - 6,050
+     - release.rst, hold.rst
+   * - no hold repair at global routing
+     - 0610192 with a hook before global routing, from the first release run's tree step
+     - 14
+     - ECO stage and finish (no signoff run)
+     - +28.8 (ECO stage)
+     - 0
+     - -6.2 (ECO stage)
+     - 0
+     - 0 router
+     - not read
+     - not read
+     - hold.rst
+   * - release 1.2 candidate, second ECO round
+     - 2ca0400, second round on a copy of the first release run's folder
+     - 14
+     - ECO round 2, finish, signoff run, own checks
+     - +27.8
+     - 0
+     - +2.6
+     - 0
+     - 0 router, 0 deck
+     - 42,490
+     - 6,050
+     - release.rst

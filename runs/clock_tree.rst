@@ -123,13 +123,13 @@ with placement estimates to 45.9 ps at TT (first run, same estimates:
 Insertion and spread, closure run after the tree (make clock-report,
 placement estimates, rising arrivals at register clock pins):
 
-======  =============================  ============  ==========================
-Corner  core_clk min / mean / max (ps)  Spread (ps)   apb_clk mean, spread (ps)
-======  =============================  ============  ==========================
-SS      358.6 / 409.4 / 468.0           109.4         153.6, 2.8
-TT      268.8 / 306.3 / 348.6           79.8          112.5, 2.2
-FF      217.9 / 247.3 / 279.9           62.1          89.0, 3.5
-======  =============================  ============  ==========================
+======  ==============================  ============  ==========================
+Corner  core_clk min / mean / max (ps)   Spread (ps)   apb_clk mean, spread (ps)
+======  ==============================  ============  ==========================
+SS      358.6 / 409.4 / 468.0            109.4         153.6, 2.8
+TT      268.8 / 306.3 / 348.6            79.8          112.5, 2.2
+FF      217.9 / 247.3 / 279.9            62.1          89.0, 3.5
+======  ==============================  ============  ==========================
 
 SRAM offsets from the register mean at SS run from -49.4 ps (S1) to
 +12.6 ps (D1), and at FF from -27.2 to +6.1 ps. The first run's routed
@@ -208,12 +208,12 @@ its arrival, the clock cells above it, its clock gate and its leaf driver.
 release flow estimated them),
 6_final.odb with 6_final.spef the routed and extracted block.
 
-======================  =============================  ============
-Database                core_clk min / mean / max (ps)  Spread (ps)
-======================  =============================  ============
-4_1_tree, estimates     370.0 / 407.9 / 451.7           81.7
-6_final, extracted      330.4 / 385.2 / 465.0           134.6
-======================  =============================  ============
+======================  ==============================  ============
+Database                core_clk min / mean / max (ps)   Spread (ps)
+======================  ==============================  ============
+4_1_tree, estimates     370.0 / 407.9 / 451.7            81.7
+6_final, extracted      330.4 / 385.2 / 465.0            134.6
+======================  ==============================  ============
 
 Levels. A register sees 9 to 14 clock cells from the pin, the clock gate
 counted (9: 717 registers, 10: 2,613, 11: 1,444, 12: 654, 14: 139). The 139

@@ -39,16 +39,16 @@ Each SRAM draws 2.823 mW of its own, and 2.690 mW of that is the internal
 power of its clock pin. The view charges 1.345 pJ on each edge of clk
 whatever ce_in is, and each SRAM is clocked in every cycle.
 
-==========================  ======  ================================
-Part                        mW      Source
-==========================  ======  ================================
-clock pins (internal)       18.830  make clock-power, macro row
-other pins                   0.025  power-split less the two rows
-leakage                      0.902  make power-split
-view's own power            19.757  make power-split
-configured, 3 mW each       21.000  signoff/smr.limits.toml
-SRAM power (macro_power_mw) 40.757  signoff power
-==========================  ======  ================================
+============================  ======  ================================
+Part                          mW      Source
+============================  ======  ================================
+clock pins (internal)         18.830  make clock-power, macro row
+other pins                     0.025  power-split less the two rows
+leakage                        0.902  make power-split
+view's own power              19.757  make power-split
+configured, 3 mW each         21.000  signoff/smr.limits.toml
+SRAM power (macro_power_mw)   40.757  signoff power
+============================  ======  ================================
 
 The workload accesses each SRAM on 0.4 to 1.8% of its cycles (make
 sram-access)::
