@@ -484,3 +484,27 @@ violation, in 32 minutes. The stage's own figures at SS went from +28.9 to
 routed spread of that database was not measured: the session that ran it
 ended before make clock-report-final had run. The release run gives the
 spread with the trim and the sized leaves together.
+
+Release 1.2 first release run: the trim measured
+------------------------------------------------
+
+make clock-report-final's script run on the first release run's routed
+database before the ECO stage (5_3_fillcell.odb, with the ECO stage's
+extraction of it) and on its final database (runs/release.rst, commit
+0610192)::
+
+   database                  corner  core_clk min / mean / max   spread
+   routed, before the trim   SS      364.8 / 384.4 / 407.8       43.0
+   routed, before the trim   FF      219.6 / 239.1 / 263.9       44.2
+   final, three pads         SS      370.1 / 390.3 / 418.4       48.3
+   final, three pads         FF      230.1 / 242.3 / 263.8       33.7
+
+In this run the trim widened the spread at SS, where it is judged, by
+5.3 ps and narrowed it at FF by 10.5 ps. It padded three channels 13 to 15
+ps early with one BUFx2 each (about 21 ps at SS), so each overshot by 6 to
+8 ps before the pads' nets were routed, and the routed pads moved the
+channels further (the second ECO round found clock_tap_c0, one of the
+padded, now the latest channel, 18.3 ps after clock_tap_c1). Both
+spreads meet the 60 ps limit. A trim that pads only channels early by more
+than about 16 ps, half a step plus the pads' routing error, would have left
+this database untrimmed; it is not in the flow, since no run has tried it.
