@@ -184,7 +184,8 @@ flops and 15,049.4 um2 with the SRAMs, 53.2% of the core.
   release run it padded three channels that were 13 to 15 ps early; once
   routed, the channel means spread over 18.3 ps against 15.3 ps before the
   trim, the register spread went from 43.0 to 48.3 ps at SS (from 44.2 to
-  33.7 ps at FF), and setup fell from +33.2 to +24.5 ps (runs/clock_tree.rst).
+  33.7 ps at FF), and setup read +33.2 ps with the pads' nets estimated and
+  +24.5 ps once they were routed (runs/clock_tree.rst, runs/release.rst).
   The spread meets its limit either way; a trim that pads only channels
   more than about 16 ps early has not been run.
 - Two clock nets have had no spacing rule since the tree step: one net of a
