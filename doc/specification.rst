@@ -33,8 +33,8 @@ A fragment is one recovery of one captured sector. It runs in these phases.
    edge of the registered read gate ``fe_gate`` starts a capture. Every
    registered group with ``fe_valid`` high while the gate is high is
    stored, up to 20,480 samples. Groups beyond that are dropped. When the
-   gate falls, the capture is held if ``fe_sm1_miss`` was high in any cycle
-   of the gate, and discarded otherwise. A held capture raises the HELD
+   gate falls, the capture is held if ``fe_sm1_miss`` was high in a cycle
+   with ``fe_gate`` high, and discarded otherwise. A held capture raises the HELD
    interrupt cause.
 #. Start. Software writes START. START acts only on a held capture.
    DISCARD drops a held capture without processing it.
@@ -68,9 +68,12 @@ returns zero for a position outside 0 to N-1. This is written x[p] below.
 Search
 ------
 
-The mark template is MARK, a 30-bit register. Bit j gives the sign of the
-ideal mark sample at offset j from the mark's first sample (1 for +1, 0 for
--1). The mark length M is 30 samples. The correlation at position p is
+The mark template is MARK, a 30-bit register. Its bits are the signs of the
+first 30 samples that the mark bits alone decide under the 1 + 2D + D^2
+target (1 for a positive sample, 0 for a negative one). For a mark whose
+first bit is a(m), bit j is the sign of the ideal sample at bit time
+m + 2 + j, 16 (a(m + 2 + j) + 2 a(m + 1 + j) + a(m + j)). The mark length M
+is 30 samples. The correlation at position p is
 
    c[p] = sum over j = 0 to 29 of (MARK[j] ? x[p + j] : -x[p + j])
 
@@ -115,28 +118,33 @@ The timing position tau is a 32-bit signed value in units of 2^-16 sample.
 Its integer part I = tau >> 16 (arithmetic) selects the samples, and its
 phase phi = tau[15:11] (0 to 31) selects the interpolator table row.
 
-   tau(0)   = ((P - 1 + 4) << 16) + (f << 11)
+   tau(0)   = ((P - 1 + L) << 16) + (f << 11)
    tau(k+1) = tau(k) - 65536 - adj(k - 10)
 
-with adj(m) = 0 for m < 0. Since abs(adj) is at most 32,767, I moves down by
-zero, one or two samples a step.
+with L = EQ_TAPS / 2 (rounded down) and adj(m) = 0 for m < 0. Since abs(adj)
+is at most 32,767, I moves down by zero, one or two samples a step.
 
-The first four steps run over the start of the mark, so that the equalizer
-and the predictor hold real samples when the first decision is made. They
-are not decisions. Step k is a decision step for k >= 4 while I(k) >= 0,
-and decision r of the fragment is step r + 4. The number of decisions K is
-the first k with I(k) < 0, less four, and at least zero. K is 0 when the
-mark starts at sample 0.
+The first L steps run over the start of the mark, so that every tap of the
+equalizer holds a real sample when the first decision is made. The output
+z(k) belongs to the sample of step k - D, where D = EQ_TAPS - 1 - L is the
+equalizer's delay (see Equalizer). Decision r of the fragment is therefore
+step r + L + D, which is step r + EQ_TAPS - 1, and its output belongs to the
+sample of step r + L. With P at bit time m + 2 of a mark whose first bit is
+a(m), decision r stands for a(m - 1 - r), so decision 0 is the bit just
+before the mark. The steps before step EQ_TAPS - 1 are not decisions. The
+number of decisions K is the first k with I(k) < 0, less L, and at least
+zero. K is 0 when the mark starts at sample 0.
 
-K is limited to 20,992 decisions (328 words of D0 and D1). When I(20,996)
-is still zero or more, the count stops there. K is then 20,992, step 20,996
-and the steps after it are not decisions, and bit 16 (LIMIT) of DECISIONS is
-set. LIMIT is loaded and cleared together with the count. The samples below
+K is limited to 20,992 decisions (328 words of D0 and D1). When
+I(20,992 + L) is still zero or more, the count stops there. K is then
+20,992, step 20,991 + EQ_TAPS and the steps after it are not decisions, and
+bit 16 (LIMIT) of DECISIONS is set. LIMIT is loaded and cleared together with the count. The samples below
 the last decision step are not detected. Even with a full capture, the limit
 is reached only when I moves down by less than about 0.97 of a sample a step
 on average. With LOOP_FREQ at -2^23, adj stays near -32,767 and I moves down
 by about half a sample a step. Without the limit, the model gives
-40,035 decisions for a full capture with the mark at 20,444. That is more
+40,111 decisions for the workload capture (the mark at 20,444) at that
+LOOP_FREQ. That is more
 than the 32,768 that D0 and D1 hold, and more than the cycle budget allows
 (see Throughput). A range of LOOP_FREQ cannot prevent it, because the
 timing error can take the integrator and adj to the same limits from any
@@ -178,6 +186,16 @@ older. Running backward, the order is reversed:
 
 with u(m) = 0 for m < 0. round gives the nearest integer, with ties away
 from zero: (e + 128) >> 8 for e >= 0, and -((-e + 128) >> 8) for e < 0.
+
+The main tap is C[L], with L = EQ_TAPS / 2 rounded down. Software loads the
+forward equalizer whose output for the sample at the main tap is the target
+sample of that sample's bit time, so C[0] to C[L - 1] act on newer samples
+and C[L + 1] to C[EQ_TAPS - 1] on older ones. The reset value, 256 in C[L]
+and zero elsewhere, passes the samples through unchanged. Running backward,
+the main tap multiplies u(k - D) with D = EQ_TAPS - 1 - L, so z(k) belongs
+to the sample of step k - D. D is 6 at 14 taps and 3 at 8 taps. The phase
+accumulator takes the delay into account, so the decisions stay aligned
+with the samples for every EQ_TAPS.
 
 Slicer, gain and timing errors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -313,9 +331,9 @@ one cycle later.
    surv'(s) = {surv({s[2:0], dec(s)})[30:0], s[3]}
 
 After the update for step k, bit 31 of the survivor of state 0 is the
-decision for step k - 31. The start value of the survivors does not
-matter, since every starting bit has left through bit 31 before the first
-output of step 4 is taken. Bits 3:0 of the survivor of state s equal the
+decision for step k - 31. The start value of the survivors does not matter,
+since every starting bit has left through bit 31 before the first output of
+step EQ_TAPS - 1 is taken. Bits 3:0 of the survivor of state s equal the
 bits of s after four steps, so they need not be stored.
 
 Erasure flags
@@ -331,11 +349,11 @@ End of detection
 
 The detection path keeps running after the last decision step with x = 0
 below sample 0, for 31 more steps, so that every decision leaves the
-survivors. Outputs of steps 0 to 3, and of steps after the last decision
-step, are not written. When K is 0 there is no decision step, and the 31
-flush steps follow step 3. When the decision limit stops the count, the 31
-flush steps run over the captured samples below the last decision step, with
-the loops running on as before.
+survivors. Outputs of the steps before step EQ_TAPS - 1, and of steps after
+the last decision step, are not written. When K is 0 there is no decision
+step, and the 31 flush steps follow step EQ_TAPS - 2. When the decision
+limit stops the count, the 31 flush steps run over the captured samples
+below the last decision step, with the loops running on as before.
 
 Writeback and drain
 -------------------
@@ -345,12 +363,12 @@ words in all. Each word holds four link beats, beat j in bits 32j + 31 down
 to 32j, and each beat holds 16 decisions in bits 15:0 and their flags in
 bits 31:16, the earliest decision in bit 0.
 
-Decisions arrive latest first. Decision r of the fragment (r = 0 for step 4)
-goes to word 511 - r / 64 at lane 63 - (r mod 64), where lane l is beat l /
-16, bit l mod 16. The writeback writes a word every 64 decisions. After
-decision K - 1 it writes the last, partial word, with the lanes below the
-last decision filled with decision 0 and flag 1. The decision limit keeps
-the writes in words 184 to 511.
+Decisions arrive latest first. Decision r of the fragment (r = 0 for step
+EQ_TAPS - 1) goes to word 511 - r / 64 at lane 63 - (r mod 64), where lane l
+is beat l / 16, bit l mod 16. The writeback writes a word every 64
+decisions. After decision K - 1 it writes the last, partial word, with the
+lanes below the last decision filled with decision 0 and flag 1. The
+decision limit keeps the writes in words 184 to 511.
 
 The drain starts at the lowest written word and reads upward. The first
 beat sent is the one that holds decision K - 1, so the stream has

@@ -4,7 +4,7 @@ import random
 import numpy as np
 
 from gen_tables import LEVEL_UNIT
-from smr_model import MARK_LENGTH, signed
+from smr_model import MARK_LENGTH, equalizer_delay, signed
 
 PULSE_WIDTH = 1.0
 TAIL_WEIGHT = 0.1
@@ -19,11 +19,11 @@ NOISE = 3.0
 TRAINING_PHASE = 0.11
 
 # the written mark, first bit first, in runs of two or more that suit the 1 + 2D + D^2 target
-MARK_BITS = [1, 1, 0, 0, 0, 0, 1, 1, 1, 1, 0, 0, 0, 0, 1, 1, 0, 0, 1, 1, 1, 0, 0, 1, 1, 1, 0, 0, 0, 0]
+MARK_BITS = [1, 1, 0, 0, 1, 1, 1, 0, 0, 0, 1, 1, 0, 0, 0, 0, 1, 1, 1, 1, 0, 0, 1, 1, 0, 0, 1, 1, 1, 0, 0, 1]
 
-# the search position P is the first sample that the mark's first bit reaches under the
-# target, one sample ahead of the centre of that bit
-MARK_LEAD = 1
+# the search position P is the first sample that the mark bits alone decide under the
+# target, whose centre is the mark's second bit
+MARK_LEAD = -1
 
 
 def pulse(t):
@@ -54,12 +54,10 @@ def gaussian_noise(count, seed, deviation):
 
 
 def mark_template(mark_bits=MARK_BITS):
-    symbols = [0, 0] + [1 if bit else -1 for bit in mark_bits] + [0, 0]
+    symbols = [1 if bit else -1 for bit in mark_bits]
     template = 0
     for j in range(MARK_LENGTH):
-        centre = j + 1
-        level = symbols[centre - 1] + 2 * symbols[centre] + symbols[centre + 1]
-        if level > 0 or (level == 0 and symbols[centre] > 0):
+        if symbols[j] + 2 * symbols[j + 1] + symbols[j + 2] > 0:
             template |= 1 << j
     return template
 
@@ -101,13 +99,14 @@ def training_sequence(eq_taps, length, seed, noise):
 
 
 def backward_matrix(bits, samples, eq_taps):
-    # step k interpolates the sample of bit top - k and decides bit top + 1 - k, so its
-    # target is centred on the bit at sample top + 2 - k
+    # step k interpolates the sample of bit top - k, and its output is the target centred on
+    # the sample of step k - delay, whose decision is the bit before that centre
     top = len(bits) - PULSE_SPAN - 4
     steps = np.arange(eq_taps + 2, top - PULSE_SPAN - 8)
     rows = np.stack([samples[top - (steps - j)] for j in range(eq_taps)], axis=1)
-    decided = lambda k: bits[top + 1 - k]
-    target = LEVEL_UNIT * (decided(steps) + 2 * decided(steps - 1) + decided(steps - 2))
+    decided = lambda k: bits[top - 1 - k]
+    delayed = steps - equalizer_delay(eq_taps)
+    target = LEVEL_UNIT * (decided(delayed) + 2 * decided(delayed - 1) + decided(delayed - 2))
     return rows, target
 
 

@@ -35,7 +35,7 @@ CASES = [
     {"name": "edge_1052_bottom", "count": 1052, "mark": 0, "offset": 0.003, "phase": 0, "seed": 404},
     {"name": "edge_full_bottom", "count": 20480, "mark": 19427, "offset": 0.0025, "phase": 2, "seed": 405,
      "search_len": 2047},
-    {"name": "edge_below", "count": 512, "mark": 476, "offset": 0.001, "phase": 18, "seed": 406, "amplitude": 2.0,
+    {"name": "edge_below", "count": 512, "mark": 477, "offset": 0.001, "phase": 8, "seed": 406, "amplitude": 2.0,
      "search_len": 5, "search_thresh": -4096, "gain_init": 4095},
     {"name": "satbm", "count": 2048, "mark": 2010, "offset": 0.001, "phase": 12, "seed": 501, "bms": 0},
     {"name": "clamp_upper", "count": 512, "mark": 470, "offset": 0.0, "phase": 0, "seed": 508, "amplitude": 2.0,

@@ -11,7 +11,6 @@ EQ_TAPS = 14
 MARK_LENGTH = 30
 WINDOW_LIMIT = 1024
 MAX_SAMPLES = 20480
-PRE_ROLL_STEPS = 4
 FLUSH_STEPS = 31
 LOOP_DELAY = 10
 GAIN_DELAY = 6
@@ -69,9 +68,23 @@ def np_coef(p1, p2):
     return (p1 & 63) | ((p2 & 63) << 8)
 
 
+# the equalizer's main tap is C[eq_taps // 2], whose output the reversed filter
+# delays by equalizer_delay steps
+def main_tap(eq_taps):
+    return eq_taps // 2
+
+
+def equalizer_delay(eq_taps):
+    return eq_taps - 1 - main_tap(eq_taps)
+
+
+def first_decision_step(eq_taps):
+    return main_tap(eq_taps) + equalizer_delay(eq_taps)
+
+
 def reset_registers(eq_taps=EQ_TAPS):
     coefficients = [0] * eq_taps
-    coefficients[eq_taps // 2] = 256
+    coefficients[main_tap(eq_taps)] = 256
     return {
         "SEARCH_LEN": 1024,
         "SEARCH_THRESH": 0,
@@ -262,7 +275,12 @@ def detect(capture, fields, position, phase, eq_taps, trace=False):
     samples = capture.samples
     count = capture.count
 
-    tau = ((position - 1 + PRE_ROLL_STEPS) << 16) + (phase << 11)
+    # the run starts main_tap samples above the last bit before the mark, and decision r is
+    # step r + first_step, whose equalizer output belongs to the sample of step r + main_tap
+    lead = main_tap(eq_taps)
+    delay = equalizer_delay(eq_taps)
+    first_step = lead + delay
+    tau = ((position - 1 + lead) << 16) + (phase << 11)
     gain = fields.gain_init << 8
     integrator = fields.loop_freq
     u_history = [0] * eq_taps
@@ -280,14 +298,14 @@ def detect(capture, fields, position, phase, eq_taps, trace=False):
     end_step = None
     limited = False
     step = 0
-    while end_step is None or step < end_step + FLUSH_STEPS:
+    while end_step is None or step < end_step + delay + FLUSH_STEPS:
         integer = tau >> 16
         phi = (tau >> 11) & 31
         if end_step is None and integer < 0:
-            end_step = max(step, PRE_ROLL_STEPS)
+            end_step = max(step, lead)
 
         # the decision limit stops the count, and the flush then runs over real samples
-        if end_step is None and step == PRE_ROLL_STEPS + DECISION_LIMIT:
+        if end_step is None and step == lead + DECISION_LIMIT:
             end_step = step
             limited = True
 
@@ -370,8 +388,9 @@ def detect(capture, fields, position, phase, eq_taps, trace=False):
         q_previous = q
         step += 1
 
-    count = end_step - PRE_ROLL_STEPS
-    return decisions[PRE_ROLL_STEPS:end_step], flags[PRE_ROLL_STEPS:end_step], count, limited, records
+    count = end_step - lead
+    return (decisions[first_step:end_step + delay], flags[first_step:end_step + delay], count, limited,
+            records)
 
 
 def link_beats(decisions, flags):

@@ -178,7 +178,9 @@ module smr #(
   );
 
   // fragment sequence
-  smr_control u_control (
+  smr_control #(
+    .EQ_TAPS (EQ_TAPS)
+  ) u_control (
     .clk          (core_clk),
     .rst          (core_rst),
     .scan_en      (scan_en),
@@ -365,7 +367,9 @@ module smr #(
     .bm_tail   (bm_tail)
   );
 
-  smr_viterbi u_viterbi (
+  smr_viterbi #(
+    .EQ_TAPS (EQ_TAPS)
+  ) u_viterbi (
     .clk          (core_clk),
     .rst          (core_rst),
     .scan_en      (scan_en),
@@ -378,7 +382,9 @@ module smr #(
     .vit_flag     (vit_flag)
   );
 
-  smr_writeback u_writeback (
+  smr_writeback #(
+    .EQ_TAPS (EQ_TAPS)
+  ) u_writeback (
     .clk           (core_clk),
     .rst           (core_rst),
     .scan_en       (scan_en),

@@ -1,4 +1,6 @@
-module smr_control (
+module smr_control #(
+  parameter int EQ_TAPS = 14
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
@@ -128,7 +130,10 @@ module smr_control (
     end
   end
 
-  // detection start point, four pre-roll steps above the mark
+  // detection start point, EQ_TAPS / 2 samples above the last one before the mark,
+  // so that the equalizer holds real samples at the first decision
+  localparam logic [15:0] MARK_OFFSET = 16'(EQ_TAPS / 2 - 1);
+
   smr_clock_gate u_tau_gate (
     .clk       (clk),
     .enable    (rst || search_done),
@@ -140,7 +145,7 @@ module smr_control (
     if (rst) begin
       tau0 <= '0;
     end else begin
-      tau0 <= {{1'b0, pos} + 16'd3 - {15'd0, phase[4]}, phase, 11'd0};
+      tau0 <= {{1'b0, pos} + MARK_OFFSET - {15'd0, phase[4]}, phase, 11'd0};
     end
   end
 

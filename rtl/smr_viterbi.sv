@@ -1,4 +1,6 @@
-module smr_viterbi (
+module smr_viterbi #(
+  parameter int EQ_TAPS = 14
+) (
   input  logic             clk,
   input  logic             rst,
   input  logic             scan_en,
@@ -131,9 +133,11 @@ module smr_viterbi (
   assign vit_decision = survivor_output;
   assign vit_flag     = flag_line[31];
 
-  // outputs from step 4 on
-  // the output after step k is the decision of step k - 31, and steps 0 to 3
-  // only fill the equalizer and predictor, so the first output taken is at k = 35
+  // outputs from step EQ_TAPS - 1 on
+  // the output after step k is the decision of step k - 31, and the steps before
+  // EQ_TAPS - 1 only fill the equalizer and predictor
+  localparam logic [5:0] FIRST_OUTPUT = 6'(EQ_TAPS + 30);
+
   logic       warm_clk;
   logic [5:0] warm_count;
 
@@ -147,7 +151,7 @@ module smr_viterbi (
   always_ff @(posedge warm_clk) begin
     if (rst || det_start) begin
       warm_count <= '0;
-    end else if (warm_count != 6'd35) begin
+    end else if (warm_count != FIRST_OUTPUT) begin
       warm_count <= warm_count + 6'd1;
     end
   end
@@ -156,7 +160,7 @@ module smr_viterbi (
     if (rst) begin
       vit_valid <= 1'b0;
     end else begin
-      vit_valid <= decision_valid && warm_count == 6'd35;
+      vit_valid <= decision_valid && warm_count == FIRST_OUTPUT;
     end
   end
 

@@ -1,4 +1,6 @@
-module smr_writeback (
+module smr_writeback #(
+  parameter int EQ_TAPS = 14
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
@@ -35,6 +37,9 @@ module smr_writeback (
 
   // 328 words, so that a fragment at the limit still ends within the cycle budget
   localparam logic [15:0] DECISION_LIMIT = 16'd20992;
+
+  // the run starts EQ_TAPS / 2 samples above the last bit before the mark
+  localparam logic [2:0] LEAD = 3'(EQ_TAPS / 2);
 
   // fragment state
   logic        control_clk;
@@ -85,11 +90,11 @@ module smr_writeback (
       lane_count      <= '0;
       word_index      <= 9'd511;
     end else begin
-      // steps 0 to 3 are not decisions
+      // the count ends at the step with I(k) < 0, less the lead
       if (bm_valid && !tail_seen) begin
         if (bm_tail) begin
           tail_seen <= 1'b1;
-        end else if (pre_roll != 3'd4) begin
+        end else if (pre_roll != LEAD) begin
           pre_roll <= pre_roll + 3'd1;
         end else if (decision_steps == DECISION_LIMIT) begin
           tail_seen <= 1'b1;

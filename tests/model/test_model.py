@@ -322,29 +322,32 @@ def detect_only(samples, position, phase, registers=None):
 
 
 def test_pre_roll_and_decision_count():
+    # ten taps: main tap C[5], delay 4, first decision at step 9
     samples = channel.record(512, 470, 0.0, 0, 17)["samples"]
+    assert (smr_model.main_tap(10), smr_model.equalizer_delay(10), smr_model.first_decision_step(10)) == (5, 4, 9)
     for position, phase, count in [(0, 0, 0), (0, -16, 0), (1, 0, 1), (3, 15, 3), (6, 0, 6)]:
         decisions, flags, decision_count, limited, trace = detect_only(samples, position, phase)
         assert not limited
-        assert trace["tau"][0] == ((position + 3) << 16) + (phase << 11)
+        assert trace["tau"][0] == ((position + 4) << 16) + (phase << 11)
         first_negative = next(k for k, integer in enumerate(trace["I"]) if integer < 0)
-        assert decision_count == count == max(0, first_negative - 4)
+        assert decision_count == count == max(0, first_negative - 5)
         assert len(decisions) == len(flags) == count
+        assert len(trace["tau"]) == max(first_negative, 5) + 4 + 31
 
 
-def test_decision_r_is_step_r_plus_4():
+def test_decision_r_is_step_r_plus_13():
     recording = channel.record(1024, 980, 0.002, 5, 23)
     registers = gen_cases.case_registers({"offset": 0.002}, gen_cases.EQ_TAPS, channel.design_equalizer(gen_cases.EQ_TAPS), None)
     result = run_fragment(recording["samples"], registers, trace=True)
     trace = result["trace"]
     count = result["count"]
     assert count > 900
-    assert len(trace["tau"]) == count + 4 + 31
-    assert trace["I"][count + 3] >= 0 > trace["I"][count + 4]
+    assert len(trace["tau"]) == count + 13 + 31
+    assert trace["I"][count + 6] >= 0 > trace["I"][count + 7]
     emitted = {step: (decision, flag) for step, decision, flag
                in zip(trace["out_step"], trace["out_decision"], trace["out_flag"]) if step is not None}
-    assert [emitted[r + 4] for r in range(count)] == list(zip(result["decisions"], result["flags"]))
-    assert result["flags"] == [smr_model.erasure_flag(trace["z"][r + 4], 127) for r in range(count)]
+    assert [emitted[r + 13] for r in range(count)] == list(zip(result["decisions"], result["flags"]))
+    assert result["flags"] == [smr_model.erasure_flag(trace["z"][r + 13], 127) for r in range(count)]
 
 
 def test_loop_freq_preset_values():
@@ -390,7 +393,7 @@ def test_recurrence_delays():
         eg = trace["eg"][k - 6] if k >= 6 else 0
         assert trace["tau"][k + 1] == trace["tau"][k] - 65536 - adj
         assert trace["g"][k + 1] == min(max(trace["g"][k] - ((eg * 16) >> kg), 0), (1 << 20) - 1)
-    assert len(trace["tau"]) == result["count"] + 4 + 31
+    assert len(trace["tau"]) == result["count"] + 13 + 31
 
 
 def limits_reached(name):
@@ -419,8 +422,8 @@ def test_decision_limit_stops_the_count(monkeypatch):
     assert limited["count"] == smr_model.DECISION_LIMIT == 20992
     assert case["expected"][4] == 0x10000 | 20992
     assert len(limited["beats"]) == 20992 // 16
-    assert len(limited["trace"]["tau"]) == 20992 + 4 + 31
-    assert limited["trace"]["I"][20992 + 4 + 30] >= 0
+    assert len(limited["trace"]["tau"]) == 20992 + 13 + 31
+    assert limited["trace"]["I"][20992 + 7] >= 0
 
     # the decisions before the limit are those of a run without it
     monkeypatch.setattr(smr_model, "DECISION_LIMIT", 1 << 16)
@@ -507,3 +510,38 @@ def test_stage_trace_cycles_hold_their_steps():
             assert cycle[first["z"]] == trace["z"][line - 8] & 0xFFFFFFFFFFFFFFFF
         if 0 <= line < len(trace["tau"]):
             assert cycle[first["tau"]] == trace["tau"][line] & 0xFFFFFFFFFFFFFFFF
+
+
+SECTOR_MARK = [1, 1, 0, 0, 1, 1, 1, 0, 0, 0, 1, 1, 0, 0, 0, 0, 1, 1, 1, 1, 0, 0, 1, 1, 0, 0, 1, 1, 1, 0, 0, 1]
+
+
+def ideal_sector(bit_count, seed):
+    generator = random.Random(seed)
+    bits = [generator.randrange(2) for _ in range(bit_count)] + SECTOR_MARK
+    bits += [generator.randrange(2) for _ in range(40)]
+    symbols = [2 * bit - 1 for bit in bits]
+    level = lambda n: 16 * sum(weight * symbols[n - d] for d, weight in enumerate((1, 2, 1)) if n - d >= 0)
+    samples = [level(n) for n in range(len(bits) - len(bits) % 4)]
+    mark = sum(1 << j for j in range(MARK_LENGTH) if level(bit_count + 2 + j) > 0)
+    return bits, samples, mark
+
+
+def one_sided(eq_taps):
+    coefficients = [0] * eq_taps
+    coefficients[eq_taps - 1] = 256
+    return coefficients
+
+
+@pytest.mark.parametrize("eq_taps", range(8, 15))
+def test_reset_equalizer_aligns_decisions(eq_taps):
+    bits, samples, mark = ideal_sector(1800, 31 + eq_taps)
+    registers = {"MARK": mark, "SEARCH_THRESH": 600}
+    result = run_fragment(samples, registers, None, eq_taps)
+    assert result["found"] and result["position"] == 1800 + 2
+    assert result["count"] >= 1800
+    assert result["decisions"][:1800] == [bits[1800 - 1 - r] for r in range(1800)]
+
+    # a one-sided equalizer is read as delayed by its distance from the main tap
+    shifted = run_fragment(samples, dict(registers, EQ_COEF=one_sided(eq_taps)), None, eq_taps)
+    delay = smr_model.equalizer_delay(eq_taps)
+    assert shifted["decisions"][:1700] == [bits[1800 - 1 - delay - r] for r in range(1700)]
