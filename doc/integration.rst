@@ -8,12 +8,12 @@ a strip between the read-channel front end (north) and the LDPC decoder
 (doc/interface.rst), and the floorplan in doc/floorplan.rst.
 
 The pin table comes from the closure run (commit 858591a, runs/closure.rst),
-whose pins the release run keeps. The supply drop, power, clock arrivals
-and Liberty clock paths come from the release 1.1 run of commit 08cbf7f
-(runs/release.rst), which is signed off. The other tables come from the
-first full run (commit e519d97) and the hand-off views written from its
-database (runs/handoff.rst), as each table says, so that a later run
-renews the tables alone.
+whose pins the release run keeps. The supply drop, power, clock arrivals,
+Liberty clock paths and the comparison of the Liberty views with the block
+come from the release 1.1 run of commit 08cbf7f (runs/release.rst), which is
+signed off. The other tables come from the first full run (commit e519d97)
+and the hand-off views written from its database (runs/handoff.rst), as
+each table says, so that a later run renews the tables alone.
 
 Views
 -----
@@ -228,30 +228,19 @@ times the block as follows.
   synchronizer.
 
 With these rules the views agree with the block's own timing at the same
-corner, from the hand-off netlist and SPEF, within 5 ps for every input
-check and late clock-to-output, but one. The early clock-to-output of the
-views is earlier than the block's by the margin in the last column, which
-the parent's hold at its receivers can spend.
+corner, from the hand-off netlist and SPEF. The hand-off comparison
+requires every input check and late clock-to-output of the views to be
+within 5 ps of the block's, and every early clock-to-output to be no more
+than 5 ps later than the block's.
 
-Source: make handoff-views on the first full run's database
-(runs/handoff.rst); Liberty less block, in ps.
+Source: make handoff of the release run.
 
-======  =============  ===============  =================  ===============
-Corner  Input checks   Late clock-to-   Late clock-to-     Early margin
-                       output           output of          at the outputs
-                                        apb_pslverr
-======  =============  ===============  =================  ===============
-SS      within 0.01    within 4.15      -40.5              4.7 to 43.3
-FF      within 0.01    within 4.62      -17.1              3.7 to 20.0
-======  =============  ===============  =================  ===============
-
-apb_pslverr is the one miss. Its flop is the last of scan chain 7, and
-scan_out[7] hangs on the same net without a buffer, so that the load on
-scan_out[7] slows apb_pslverr. No Liberty arc can carry that, and the views
-time apb_pslverr 40.5 ps early at SS and 17.1 ps at FF, against the 5 fF
-that the block assumes on scan_out[7]. Until the scan_out ports get their
-buffers (signoff/pending), the parent must add those figures to
-apb_pslverr's clock-to-output, or time that path flat.
+======  =============  ========================
+Corner  Arcs compared  Within 5 ps of the block
+======  =============  ========================
+SS      656            656
+FF      656            656
+======  =============  ========================
 
 Resets and test pins
 --------------------
@@ -274,12 +263,13 @@ scan_in      no function                          chain inputs
 scan_out     no function                          chain outputs, inverted
 ===========  ===================================  =======================================
 
-Scan shift runs at 100 MHz on both clocks. Chains 0 to 6 hold 795 core_clk
-flops each and chain 7 holds 131 apb_clk flops, so no chain mixes clocks.
-Every chain inverts, because the scan flops have only an inverted output.
-The SRAMs hold chip enable low while scan_en is high. Seven of the eight
-scan_out ports are driven straight by the net of the chain's last flop,
-which also feeds logic.
+Scan shift runs at 100 MHz on both clocks. The release run's netlist has
+5,699 flops on eight chains. Chains 0 to 6 hold the core_clk flops, four
+chains of 795 and three of 796, and chain 7 holds the 131 apb_clk flops, so
+no chain mixes clocks. Every chain inverts, because the scan flops have only
+an inverted output. The last flop of a chain also feeds logic, so each
+scan_out port is driven by a buffer of its own, which keeps the port's load
+off that flop. The SRAMs hold chip enable low while scan_en is high.
 
 SRAM models
 -----------

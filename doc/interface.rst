@@ -64,7 +64,7 @@ fe_gate rises while idle and ENABLE is 1       a capture starts; N and SM2_HINT 
 fe_valid high while capturing                  the group is stored as samples N to N+3; N grows by 4
 fe_valid high with N = 20,480                  the group is dropped
 fe_sm2_found, fe_valid, capturing, N < 20,480  first such group only: SM2_HINT = its first sample
-fe_sm1_miss high in any cycle of the gate      the capture will be held
+fe_sm1_miss high in a cycle with fe_gate high  the capture will be held
 fe_gate falls, miss seen                       capture held, STATE = HELD, HELD cause set
 fe_gate falls, no miss seen                    capture discarded, STATE = IDLE, nothing reported
 fe_gate rises while held or busy (any ENABLE)  refused: REFUSED grows by one (saturating)
@@ -101,8 +101,8 @@ apb_penable low, and the access phase has both high until apb_pready is
 high for one cycle. apb_prdata and apb_pslverr are valid with apb_pready.
 apb_pslverr is low in every cycle in which apb_pready is low.
 Addresses are byte addresses, and bits 1:0 are ignored. Every access takes
-wait states, seven to eight apb_clk cycles in all from the setup phase to
-apb_pready.
+wait states. Outside resets, apb_pready is high in the eighth or ninth
+apb_clk cycle of an access, counting the setup phase as the first.
 
 Crossing
 ~~~~~~~~
@@ -132,8 +132,8 @@ rises). While the synchronized flag is high the bridge completes any access
 at once with apb_pslverr, returns zero data, and drops the request. The
 request detector in the core starts disarmed after a core reset, and arms
 only when the in-reset flag is low and the synchronized request is low. A
-request that was open across a core reset, or raised while the flag was
-still high, is therefore never executed.
+request that was open across a core reset is therefore not executed after
+it, and one raised while the flag was still high is never executed.
 
 Interrupt
 ~~~~~~~~~
@@ -161,7 +161,9 @@ Each register is 32 bits at a word address. Bits not listed read as zero and
 are ignored on write. An address not listed reads as zero and ignores
 writes, without an error. A register write takes effect in the core cycle in
 which it executes. Configuration registers may be written at any time,
-also during a fragment, and take effect from that cycle.
+also during a fragment, and take effect from that cycle. A register that an
+fe_* input or an accepted beat changes takes its new value at the core_clk
+edge after the one that samples the input or accepts the beat.
 
 ============  ===============  ======  ================================================  =====================
 Offset        Name             Access  Fields                                            Reset
@@ -195,29 +197,31 @@ values of LOOP_CFG are KP = 6, KI = 7 and KG = 2. A write of CTRL always
 sets ENABLE from bit 0, also when it carries START or DISCARD.
 
 STATE is 0 idle, 1 capture, 2 held, 3 search, 4 detect and 5 drain.
-DECISIONS is loaded when the last decision word is written, and set to zero
-when a fragment ends without a mark. LIMIT is set when the detection stopped
-at 20,992 decisions before reaching sample 0 (specification, Phase
-accumulator), and is loaded and cleared with the count.
+MARK_POS, MARK_PHASE and MARK_PEAK are loaded when the search ends.
+DECISIONS is loaded when the last decision word is written, or with zero
+when K is 0. It is set to zero when a fragment ends without a mark. LIMIT is
+set when the detection stopped at 20,992 decisions before reaching sample 0
+(specification, Phase accumulator), and is loaded and cleared with the
+count.
 LAST_DONE and LAST_NOMARK give the outcome of the last fragment, and both are
 cleared by START.
 
 Requests that meet
 ------------------
 
-==========================================================  ===============================================================
-Requests                                                    Outcome
-==========================================================  ===============================================================
-IRQ_STATUS write of 1 and the core setting that cause        the cause stays set
-START while not held                                         ignored
-DISCARD while not held                                       ignored
-START and DISCARD in one write                               START is ignored and the capture is discarded
-ENABLE cleared during a capture                              the capture goes on to the end of the gate
-configuration write during a fragment                        used from the cycle it executes; no outcome is promised
-read of a status register that changes in the same cycle     returns the value before the change
-fe_gate rises in the last cycle of a fragment                refused
-fe_gate rises in the cycle DISCARD executes                  refused
-==========================================================  ===============================================================
+=================================================================  =======================================================
+Requests                                                           Outcome
+=================================================================  =======================================================
+IRQ_STATUS write of 1 and the core setting that cause              the cause stays set
+START while not held                                               ignored
+DISCARD while not held                                             ignored
+START and DISCARD in one write                                     START is ignored and the capture is discarded
+ENABLE cleared during a capture                                    the capture goes on to the end of the gate
+configuration write during the search, the detection or the drain  used from the cycle it executes; no outcome is promised
+read of a status register that changes in the same cycle           returns the value before the change
+fe_gate first sampled high at the edge that accepts the last beat  refused
+fe_gate rises in the cycle DISCARD executes                        refused
+=================================================================  =======================================================
 
 Resets
 ------
@@ -235,13 +239,15 @@ fragment in any phase, drops ldpc_valid, and leaves the sample and decision
 memories unchanged, except that an SRAM access already issued when the reset
 acts still completes. ldpc_valid is low from the third core_clk edge after the
 pin is first sampled low. The APB side goes on working. An access whose
-apb_pready would come later than four core_clk and four apb_clk cycles after
-the pin falls ends with apb_pslverr, and one that completes earlier was
-executed before the reset. An access set up more than two apb_clk cycles
-before the flag falls ends with apb_pslverr, and one set up more than 20
-core_clk and two apb_clk cycles after the pin rises completes normally. A command that was
-written before the core reset took effect only if its access completed
-without apb_pslverr.
+apb_pready comes more than two apb_clk cycles after the pin falls can end
+with apb_pslverr, and one whose apb_pready would come more than four
+core_clk and four apb_clk cycles after it does. An access open at the fall
+that completes without apb_pslverr was executed before the reset. One that
+ends with apb_pslverr may also have been executed, and the reset then
+clears whatever it changed. An access set up after the pin falls and more
+than two apb_clk cycles before the flag falls ends with apb_pslverr, and
+one set up more than 20 core_clk and two apb_clk cycles after the pin rises
+completes normally.
 
 An APB reset alone returns the bridge to idle, drops the request and
 apb_pready, and clears apb_irq until the synchronizers refill. The core goes
@@ -250,5 +256,6 @@ executed, and the core closes its side of the handshake by itself. An access
 may be set up in the first apb_clk cycle after apb_rst_n rises, before the
 bridge's synchronized reset has acted. It waits, if needed, until the
 acknowledge of the old handshake has fallen, and then completes normally
-with its own result. apb_pready is never high outside an access phase, and
-never answers an access that the master abandoned.
+with its own result. apb_pready can be high for one apb_clk cycle from the
+first edge after apb_rst_n falls, for the access that was open then. It is
+high outside an access phase at no other time.
