@@ -23,6 +23,8 @@ tables: venv
 
 cases: venv
 	$(PYTHON) model/gen_cases.py --out tests/cases
+	$(PYTHON) model/gen_sector.py --out tests/cases
+	$(PYTHON) model/gen_sector.py --eq-taps 8 --out tests/cases
 
 model-test: venv
 	$(PYTHON) -m pytest -q tests/model
@@ -44,6 +46,28 @@ bench:
 		[ "$$result" = "BENCH PASS" ] || exit 1; \
 	done
 
+# the sector run at 8 taps, on copies of smr.sv and the bench with both defaults set, because
+# the sign-off bench may not override the design's parameters
+.PHONY: bench-sector-taps
+SECTOR_TAPS := 8
+BENCH_TAPS ?= build/bench-taps
+bench-sector-taps:
+	rm -rf $(BENCH_TAPS)
+	mkdir -p $(BENCH_TAPS)/tb
+	cp -r rtl $(BENCH_TAPS)/
+	cp tb/smr_tb.sv $(BENCH_TAPS)/tb/
+	sed -i -E 's/^(  parameter int EQ_TAPS = )[0-9]+$$/\1$(SECTOR_TAPS)/' $(BENCH_TAPS)/rtl/smr.sv
+	sed -i -E 's/^(  localparam int EQ_TAPS = )[0-9]+;$$/\1$(SECTOR_TAPS);/' $(BENCH_TAPS)/tb/smr_tb.sv
+	grep -q '^  parameter int EQ_TAPS = $(SECTOR_TAPS)$$' $(BENCH_TAPS)/rtl/smr.sv
+	grep -q '^  localparam int EQ_TAPS = $(SECTOR_TAPS);$$' $(BENCH_TAPS)/tb/smr_tb.sv
+	verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0 OPT_SLOW=-O0" \
+		-Mdir $(BENCH_TAPS)/obj --top-module smr_tb $(addprefix $(BENCH_TAPS)/,$(RTL)) tb/models/fakeram_256x128.sv \
+		$(ICG_MODEL) $(BENCH_TAPS)/tb/smr_tb.sv > $(BENCH_TAPS)/build.log
+	$(BENCH_TAPS)/obj/Vsmr_tb +test=sector +period_ns=1.0 > $(BENCH_TAPS)/run.log 2>&1; \
+	result=$$(grep -v '^- ' $(BENCH_TAPS)/run.log | tail -1); \
+	echo "EQ_TAPS $(SECTOR_TAPS) +test=sector: $$result"; \
+	[ "$$result" = "BENCH PASS" ]
+
 # the test command: model tests, sign-off's function checks, the own checks on the RTL, and the flow
 # through placement with the checks of the placed design
 test: model-test
@@ -57,7 +81,7 @@ test: model-test
 
 rtl-checks:
 	$(MAKE) --no-print-directory reset-sim test-reset-sim loop-latency test-loop-latency stage-trace test-stage-trace \
-		sram-reset test-sram-reset sram-access
+		sram-reset test-sram-reset sram-access bench-sector-taps
 
 # sign-off
 signoff-ci:

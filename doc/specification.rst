@@ -494,18 +494,18 @@ Throughput
 The worst fragment has a 1,024-position window, K at the decision limit and
 the link always ready.
 
-==========================================  ===================
-Phase                                       Cycles
-==========================================  ===================
-search (window, neighbours, division)       1,072
-detection (K + 35 steps, padding)           up to 21,027 + 70
-drain (one beat a cycle)                    up to 1,312 + 5
-==========================================  ===================
+============================================  ===================
+Phase                                         Cycles
+============================================  ===================
+search (window, neighbours, division)         1,072
+detection (K + EQ_TAPS + 30 steps, padding)   up to 21,036 + 70
+drain (one beat a cycle)                      up to 1,312 + 5
+============================================  ===================
 
 The total is about 23,500 against the limit of 24,000 cycles from the start
-command. The testbench measures the last beat 22,968 cycles after START in
-the workload run (a full capture, K = 20,546) and 23,427 cycles after START
-for decision_limit in the satbm run (K = 20,992).
+command, at 14 taps. The testbench measures the last beat 22,977 cycles
+after START in the workload run (a full capture, K = 20,546) and 23,436
+cycles after START for decision_limit in the satbm run (K = 20,992).
 
 Interpolator table
 ------------------

@@ -479,6 +479,17 @@ def test_cases_match_generator(tmp_path):
         assert filecmp.cmp(os.path.join(committed, name), os.path.join(tmp_path, name), shallow=False), name
 
 
+@pytest.mark.parametrize("eq_taps", [14, 8])
+def test_sector_cases_match_generator(tmp_path, eq_taps):
+    subprocess.run([sys.executable, os.path.join(ROOT, "model", "gen_sector.py"), "--eq-taps", str(eq_taps),
+                    "--out", str(tmp_path)], check=True, cwd=ROOT, capture_output=True)
+    names = sorted(os.listdir(tmp_path))
+    suffix = "" if eq_taps == 14 else f"_taps{eq_taps}"
+    assert names == [f"sector_fast{suffix}.hex", f"sector_slow{suffix}.hex"]
+    for name in names:
+        assert filecmp.cmp(os.path.join(CASES_DIR, name), os.path.join(tmp_path, name), shallow=False), name
+
+
 def test_stage_points_close_the_loop_in_11_cycles():
     offsets = {name: offset for name, offset, _, _ in stage_trace.STAGE_POINTS}
     # adj(k) is loaded in cycle k + 10, and tau(k + 11) is at the interpolator in cycle k + 11
