@@ -25,7 +25,7 @@ test-stage-trace:
 		$(STAGE_TRACE_BUILD)/late_metric 14 > $(STAGE_TRACE_BUILD)/negative.log 2>&1; \
 	status=$$?; \
 	grep -E '^(EQ_TAPS|STAGE TRACE)' $(STAGE_TRACE_BUILD)/negative.log; \
-	if [ $$status -ne 0 ] && grep -q '^EQ_TAPS 14 hint: BENCH FAIL hint: stage trace: predictor of step 0 in cycle 19 after det_start' \
+	if [ $$status -ne 0 ] && grep -q '^EQ_TAPS 14 hint: BENCH FAIL hint: stage trace: predictor of step 1 in cycle 20 after det_start' \
 			$(STAGE_TRACE_BUILD)/negative.log; then \
 		echo "TEST STAGE TRACE PASS: the testbench stopped on the delayed stage"; \
 	else \
