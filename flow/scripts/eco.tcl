@@ -485,6 +485,36 @@ foreach {variable option} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin} {
 note "repair_design $design_arguments"
 repair_design {*}$design_arguments -verbose
 
+# repair_design judges a wire by its estimate, so a routed wire that is slower than that keeps its miss.
+# The loads still over the limit on the extracted wire get a buffer of their own halfway from the driver.
+set slow_loads {}
+foreach corner $::env(CORNERS) {
+    foreach name [slew_violators $corner] {
+        set pin [pin_named $name]
+        if {[get_property $pin direction] eq "input"} {
+            dict set slow_loads [get_full_name [get_nets -of_objects $pin]] $name 1
+        }
+    }
+}
+set units [$block getDbUnitsPerMicron]
+set index 0
+dict for {net_name loads} $slow_loads {
+    set driver [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+    set load_x 0.0
+    set load_y 0.0
+    foreach name [dict keys $loads] {
+        lassign [[sta::sta_to_db_pin [pin_named $name]] getAvgXY] found x y
+        set load_x [expr {$load_x + $x / double([dict size $loads])}]
+        set load_y [expr {$load_y + $y / double([dict size $loads])}]
+    }
+    set location [list [expr {($driver_x + $load_x) / 2.0 / $units}] [expr {($driver_y + $load_y) / 2.0 / $units}]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [dict keys $loads] -location $location \
+        -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+    note "slew buffer eco_slew_$index on $net_name at [format {%.1f %.1f} {*}$location] um for [dict keys $loads]"
+    incr index
+}
+
 # Setup and hold are repaired up to the slack that they had before, not to the flow's margins: the parasitics
 # are extracted, so no estimate error needs covering, and a margin would rework every path within it.
 set setup_margin [tcl::mathfunc::max 0.0 \
