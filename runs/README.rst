@@ -372,3 +372,27 @@ without taps, fill or decap.
      - 42,490
      - 6,050
      - release.rst
+   * - sign-off of the decision alignment
+     - 913f5a2 (make signoff --record, clean checkout, empty folder; SIGNOFF FAIL on one slew pin)
+     - 14
+     - GDS, signoff run, own checks
+     - +28.5
+     - 0
+     - +0.9
+     - 0
+     - 0 router, 0 deck
+     - 43,105
+     - 6,125.7
+     - release.rst, alignment.rst
+   * - ECO slew buffer on extracted wires
+     - ec2b8cd (make signoff --record, clean checkout, empty folder; SIGNOFF PASS, handoff own check failing)
+     - 14
+     - GDS, signoff run, own checks
+     - +29.1
+     - 0
+     - +0.9
+     - 0
+     - 0 router, 0 deck
+     - 43,106
+     - 6,125.8
+     - release.rst

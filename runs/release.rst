@@ -478,3 +478,77 @@ This is a candidate, not a release run: a release run of 2ca0400 from a
 clean checkout should repeat the first release run's stages up to the ECO
 stage and these figures after it, since the flow repeats at a fixed thread
 count, but that has not been run.
+
+Sign-off runs of the decision alignment
+---------------------------------------
+
+The RTL of commit cdb826c aligns the decisions with the equalizer's main
+tap (runs/alignment.rst). Each run below is one `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout beside the locked limits into
+an empty build folder, at 8 threads, in a bare environment (env -i with
+PATH, FLOW_HOME, TERM and an empty HOME).
+
+The run of 913f5a2 ended SIGNOFF FAIL with 27 checks passing. electrical
+failed on one pin in both modes and at every corner: place4599/A at
+365.3 ps at SS against 320, at the far end of cap_sram_wdata[92], whose
+inverter stands 104.5 um away. Both ECO rounds read the miss, moved the
+driver to SLVT and ran repair_design, which judges the wire by its estimate
+and left it. Commit ec2b8cd makes the ECO stage put a buffer halfway to
+each load still over the limit on the extracted wire. Its stages up to
+routing have the inputs of 913f5a2 and gave the same databases.
+
+The run of ec2b8cd started at 09:38 and its signoff run ended at 11:14::
+
+   SIGNOFF PASS smr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   lock            3 of 3 items passed
+   setup/SS        +29.1 ps (func)
+   hold/FF          +0.9 ps (func and shift)
+   port skew       24.7 ps (port_skew_ns), clock skew 47.9 ps, clock slew 33.1 ps
+   electrical      19 of 19 items, no pin over the slew limit
+   ir              0.64% (4.49 mV)
+   power           34.19 mW on the workload, clock network 2.49 mW, SRAMs 22.20 mW
+   placed cells    43,106, 6,125.8 um2, wire 343,878 um, 0 router violations
+   synth cells     40,856 (size, limit 75,000)
+   mutants         96.7% of 30, 95.0% of 20 in control; coverage 99.8% lines, 99.7% branches
+
+Hold repair inserted 638 buffers at the tree step and 132 at global
+routing. The ECO stage's first round trimmed six clock taps (one or two
+BUFx2 each), and its repair added 25 cells, among them the slew buffer::
+
+   slew buffer eco_slew_0 on cap_sram_wdata[92] at 109.4 67.9 um for place4599/A
+   corner check                before  count      after  count
+   slow   max_slew             349.47      1     296.85      0
+   slow   setup                 30.44      0      19.86      0
+   fast   hold                  -3.27      4      -6.83     13
+   nets rerouted 58, router violations 0, antenna violations 0
+
+The second round, on a fresh extraction, took hold from -8.54 ps on 12
+endpoints to +2.31 ps and setup to +29.11 ps with 4 cells and 8 rerouted
+nets. make own-checks, in the same run::
+
+   check-floorplan-final: PASS        test-check-floorplan: PASS
+   scan-shift: PASS                   test-scan-shift: PASS
+   reset-sim: PASS                    test-reset-sim: PASS
+   loop-latency: PASS                 test-loop-latency: PASS
+   stage-trace: PASS                  test-stage-trace: PASS
+   sram-reset: PASS                   test-sram-reset: PASS
+   vt-mix: PASS                       test-vt-mix: PASS
+   fanout: PASS                       test-fanout: PASS
+   handoff: FAIL
+
+The handoff check read the abstract (177 pins) and the GDS (177 pins
+labelled) back, and its negative runs failed as they should, but each
+Liberty view times scan_out[6]'s late clock-to-output early by more than
+the 5 ps bar::
+
+   {scan_out[6]} late rise core_clk: Liberty 567.95, block 573.73
+   {scan_out[6]} late fall core_clk: Liberty 560.10, block 565.98
+   {scan_out[6]} late rise core_clk: Liberty 342.48, block 350.32   (FF)
+   {scan_out[6]} late fall core_clk: Liberty 340.46, block 348.64   (FF)
+
+scan_out_buffer_6 stands beside the chain's last flop, about 86 um from the
+pin, and its wire adds 24.9 ps at SS. The miss is listed in signoff/pending
+and stays open. A copy of the run of 913f5a2's build folder, given the ECO
+stage of ec2b8cd, gave the same final netlist and the same figures.
+make signoff ended with status 2, at 11:30, because of the handoff check.

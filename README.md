@@ -11,13 +11,18 @@ SS corner.
 
 ![Routed smr: upright SRAMs in facing pairs (grey), flops (blue), clock gates and clock buffers (orange), hold buffers (purple), other cells (green), pins (red)](runs/layout.png)
 
-smr is signed off at release 1.1. One `make signoff` of commit 08cbf7f from
-a clean checkout into an empty build folder ends SIGNOFF PASS with 28
-checks passing and six not applicable (frozen, antenna, rebuilt, levels,
-faults, record), and every own check and negative test passes
-(runs/release.rst, Release 1.1 run). Nothing is in signoff/pending, and
-what stays open is listed below. Release 1.0 (commit 991bddb) stays
-buildable at its commit.
+The present RTL, with the SRAM clock gates of release 1.2 and the
+decisions aligned with the equalizer's main tap, is signed off by one `make
+signoff SIGNOFF_FLAGS=--record` of commit ec2b8cd from a clean checkout
+into an empty build folder: SIGNOFF PASS with 28 checks passing and six not
+applicable (frozen, antenna, rebuilt, levels, faults, record)
+(runs/release.rst, Sign-off runs of the decision alignment). Every own
+check and negative test of that run passed but one: the hand-off check,
+whose Liberty views time scan_out[6] up to 8.2 ps early against a 5 ps
+bar. It is listed in signoff/pending, and it and the other open items are
+listed below. runs/signoff.csv and runs/layout.png come from that run. The
+last release is 1.1 (commit 08cbf7f); release 1.0 (991bddb) and 1.1 stay
+buildable at their commits.
 
 ## Release 1.0
 
@@ -81,7 +86,7 @@ none, and so did the report targets run after it in the same build folder
 (runs/release.rst).
 
 
-## Release 1.2, in progress
+## Release 1.2, not released
 
 Release 1.2 recovers power. Each SRAM is clocked through a clock gate of
 its own, open only in the cycles whose chip enable reaches the macro
@@ -102,27 +107,31 @@ scan-input endpoint after the ECO stage's single round (runs/release.rst).
 Its other figures met every target of the release. The second round of
 2ca0400 was then run on a copy of that run's build folder: it read -3.9 ps
 on the same endpoint, buffered it, and signoff passed 28 checks there, all
-but its record check, whose runs/signoff.csv is still release 1.1's. That
-candidate is not a release run, and release 1.2 is released only once one
-`make signoff` of 2ca0400 or later from a clean checkout passes.
+but its record check, whose runs/signoff.csv was then release 1.1's. That
+candidate is not a release run. The sign-off run of ec2b8cd, which holds
+these changes and the decision alignment, passed signoff from a clean
+checkout (last column below), but its hand-off check failed, so no release
+is named from it.
 
-| Figure | Release 1.1 | First release run (0610192) | Candidate (2ca0400) | Target of release 1.2 |
-| --- | --- | --- | --- | --- |
-| Power on the workload | 53.37 mW | 34.14 mW | 34.14 mW | at most 36 mW |
-| SRAMs' own power (signoff's SRAM power less 3 mW each) | 19.76 mW | 1.20 mW | 1.20 mW | at most 2.0 mW |
-| clock_power_mw | 3.29 mW | 2.54 mW | 2.54 mW | not above 3.29 mW |
-| Builder's clock buffers (make power-split) | 2.45 mW | 1.76 mW | | next cause |
-| Setup at SS / hold at FF | +31.7 ps / +4.2 ps | +24.5 ps / -3.3 ps | +27.8 ps / +2.6 ps | at least +20 ps / not negative |
-| core_clk register spread at SS, routed | 37.4 ps | 48.3 ps | | at most 60 ps |
-| SRAM lead at SS, routed | 104.7 to 116.7 ps | 113.5 to 120.9 ps | | 90 to 130 ps |
-| Hold buffers | 797 | 718 | 721 | at most 1,000 |
-| SLVT share | 12.8% | 9.3% | | at most 35% |
-| Placed cells | 42,976 | 42,487 | 42,490 | |
-| IR drop | 0.80% | 0.59% | 0.59% | 3% |
+| Figure | Release 1.1 | First release run (0610192) | Candidate (2ca0400) | Sign-off run (ec2b8cd) | Target of release 1.2 |
+| --- | --- | --- | --- | --- | --- |
+| Power on the workload | 53.37 mW | 34.14 mW | 34.14 mW | 34.19 mW | at most 36 mW |
+| SRAMs' own power (signoff's SRAM power less 3 mW each) | 19.76 mW | 1.20 mW | 1.20 mW | 1.20 mW | at most 2.0 mW |
+| clock_power_mw | 3.29 mW | 2.54 mW | 2.54 mW | 2.49 mW | not above 3.29 mW |
+| Builder's clock buffers (make power-split) | 2.45 mW | 1.76 mW | | not run | next cause |
+| Setup at SS / hold at FF | +31.7 ps / +4.2 ps | +24.5 ps / -3.3 ps | +27.8 ps / +2.6 ps | +29.1 ps / +0.9 ps | at least +20 ps / not negative |
+| core_clk register spread at SS, routed | 37.4 ps | 48.3 ps | | 51.7 ps | at most 60 ps |
+| SRAM lead at SS, routed | 104.7 to 116.7 ps | 113.5 to 120.9 ps | | 112.7 to 121.9 ps | 90 to 130 ps |
+| Hold buffers, tree step / global routing | 610 / 184 | 577 / 141 | 577 / 141 | 638 / 132 | at most 1,000 in all |
+| SLVT share | 12.8% | 9.3% | | 11.3% | at most 35% |
+| Placed cells | 42,976 | 42,487 | 42,490 | 43,106 | |
+| IR drop | 0.80% | 0.59% | 0.59% | 0.64% | 3% |
 
 Figures of the first release run come from its signoff report, make
 clock-report-final, make clock-power and make power-split on its build
-folder; those of the candidate from its signoff report, and its clock tree
+folder; those of the sign-off run of ec2b8cd from its signoff report, its
+flow logs (RSZ-0032), make vt-mix and make clock-report-final (spread
+45.2 ps at TT and 43.4 ps at FF); those of the candidate from its signoff report, and its clock tree
 is the first run's, since the second round touched six data nets. Every
 own check and negative test passed in both. The SRAMs' own power is
 accounted for: 0.280 mW on their clock pins for 3,270 access cycles at
@@ -130,56 +139,79 @@ accounted for: 0.280 mW on their clock pins for 3,270 access cycles at
 
 ## Targets and results
 
-Figures come from the release 1.1 run of commit 08cbf7f (runs/release.rst)
-unless another run is named. Every figure that involves the SRAMs rests on
+Figures come from the sign-off run of commit ec2b8cd (runs/release.rst,
+Sign-off runs of the decision alignment) unless another run is named. Every figure that involves the SRAMs rests on
 their typical-only view and is an estimate.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Bit-exact against the reference model | every bench run | 12 of 12 runs pass on the RTL, and on the synthesized and final netlists | signoff bench (16 of 16), gatesim (24 of 24) |
-| Fragment cycles, full capture, 1,024 window | at most 24,000 | 22,968 | signoff goals (bench workload) |
-| Decision capacity | D0 and D1 never overrun | detection stops at 20,992 decisions with LIMIT set; 23,427 cycles at LOOP_FREQ -2^23 | bench satbm (decision_limit) |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | +31.7 ps at SS in func (u_regs.rb_addr[1] to u_branch_metric.rb_rdata[4]); release 1.0 +30.7 ps | signoff slack |
-| Hold at FF, 8 ps uncertainty | no negative slack | +4.2 ps at FF in func and shift (scan_in[2] to u_search.window[20][1] SI); release 1.0 +4.0 ps | signoff slack |
+| Bit-exact against the reference model | every bench run | 12 of 12 runs pass on the RTL, and on the synthesized and final netlists; every decision of the sector cases that stands for a sector bit equals it | signoff bench (16 of 16), gatesim (24 of 24) |
+| Fragment cycles, full capture, 1,024 window | at most 24,000 | 22,977 | signoff goals (bench workload) |
+| Decision capacity | D0 and D1 never overrun | detection stops at 20,992 decisions with LIMIT set; 23,436 cycles at LOOP_FREQ -2^23 | bench satbm (decision_limit) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | +29.1 ps at SS in func (u_core_reset_sync.pin_sampled[1] to the enable of u_search.u_result_gate); release 1.1 +31.7 ps | signoff slack |
+| Hold at FF, 8 ps uncertainty | no negative slack | +0.9 ps at FF in func and shift (scan_in[0] to u_regs.rb_addr[7] SI); release 1.1 +4.2 ps | signoff slack |
 | APB clock | 200 MHz, asynchronous | met in every mode and corner | signoff slack, crossings (10 of 10) |
-| I/O budgets and port skew | 400 ps fe, 450 ps link, 2.5 ns APB, 50 ps port skew | budgets met; port skew 14.3 ps at SS on 85 core_clk port registers (release 1.0 32.2 ps) | signoff sdc, slack, clocks |
+| I/O budgets and port skew | 400 ps fe, 450 ps link, 2.5 ns APB, 50 ps port skew | budgets met; port skew 17.6 ps at SS on 85 core_clk port registers (release 1.1 14.3 ps) | signoff sdc, slack, clocks |
 | Timing loop and stage latencies | at most 14 cycles, each stage as the model | 11 cycles; every stage register equal to the model's trace for EQ_TAPS 8 to 14 | make loop-latency, make stage-trace |
-| Fanout in the detection pipeline | at most 24 loads after routing | 24 (worst pipeline net, net4241 from u_regs.rb_addr[1]) | make fanout |
-| SLVT share | at most 35% of cells | 12.8% of 42,976 cells | make vt-mix |
-| Static IR drop, SRAMs at 3 mW | at most 3% per rail | 0.80% (5.62 mV) on VDD, 0.70% (4.88 mV) on VSS, fed from the M9 pins | signoff ir |
+| Fanout in the detection pipeline | at most 24 loads after routing | 24 (worst pipeline net, net5374 from u_branch_metric.g_metric_shift[2].value[2]) | make fanout |
+| SLVT share | at most 35% of cells | 11.3% of 43,106 cells | make vt-mix |
+| Static IR drop, SRAMs at 3 mW | at most 3% per rail | 0.64% (4.49 mV) on VDD, 0.59% (4.12 mV) on VSS, fed from the M9 pins | signoff ir |
 | Layers | signals on M1 to M7, M8 and M9 power | pass | signoff routing, make check-floorplan-final |
 | Outline | frozen at RTL freeze, die area at most 30,472 um2 | core 339.120 x 84.510 um (313 rows), die 343.172 x 88.793 um (30,471.3 um2) | signoff goals, make check-floorplan-final |
 | Pins, macro orientation, keep-outs | per the plan, fe and ldpc pins off the SRAMs | pass; fe and ldpc on M5 every 0.768 um between S3 and D0 | make check-floorplan-final |
 | Scan | full scan, 8 chains, chain 7 on apb_clk | 8 chains (4 x 795 + 3 x 796 on core_clk, 131 on apb_clk), 5,699 flops, shift simulation exact | make scan-shift |
 | Four-state reset | no control output unknown after reset | none | make reset-sim |
-| Placed cells | about 50,000 | 42,976 (no taps or fill), 6,196.7 um2, 797 of them hold buffers | signoff placement |
-| Power, workload at 1 GHz | reported | 53.4 mW, of which 40.8 mW in the SRAMs and 3.29 mW in the clock network | signoff power |
+| Placed cells | about 50,000 | 43,106 (no taps or fill), 6,125.8 um2; hold repair added 638 buffers at the tree step and 132 at global routing | signoff placement |
+| Power, workload at 1 GHz | reported | 34.2 mW, of which 22.2 mW in the SRAMs (21 mW of it the specification's allowance) and 2.49 mW in the clock network | signoff power |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.7% branches | signoff coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | signoff mutants |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (survivors in tb/README.rst) | signoff mutants |
 | DRC | no class beyond a stock block's | pass (258 rules, no marker beyond a stock block's) | signoff drc |
-| Clock slew | 60 ps at TT | 25.4 ps at the register clock pins; release 1.0 30.5 ps, first run 226.8 ps | signoff clocks |
-| Slew and port buffers | Liberty limits, a buffer at every port | no pin over, worst 251.3 ps at SS; every port buffered | signoff electrical |
-| RTL against the final netlist | proved or matched | pass: 6,097 of 6,129 registers proved, 32 compare points on random cycles only, 0 differences in 64 random runs | signoff rtl |
-| Hand-off views | read back, Liberty within 5 ps of the block | pass: LEF 177 pins, GDS 177 pins labelled, Liberty 656 arcs within 5 ps at SS and at FF | make handoff |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | make signoff |
+| Clock slew | 60 ps at TT | 33.1 ps at the register clock pins; release 1.1 25.4 ps | signoff clocks |
+| Slew and port buffers | Liberty limits, a buffer at every port | no pin over, worst 296.8 ps at SS; every port buffered | signoff electrical |
+| RTL against the final netlist | proved or matched | pass: 6,104 of 6,136 registers proved, 32 compare points on random cycles only, 0 differences in 64 random runs | signoff rtl |
+| Hand-off views | read back, Liberty within 5 ps of the block | open: LEF 177 pins, GDS 177 pins labelled; Liberty 654 of 656 arcs within 5 ps at SS and at FF, scan_out[6]'s late arcs 5.8 ps early at SS and 8.2 ps at FF (signoff/pending) | make handoff |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | signoff run in make signoff |
 
 ## RTL
 
-The RTL was frozen at commit 3e51742 and changed once after freeze, at
-commit 0f95a43: with LOOP_FREQ at its negative limit and a long capture the
-decision write address wrapped and overwrote the decisions nearest the
-mark, so detection now stops at 20,992 decisions and sets DECISIONS bit 16
-(LIMIT). The outline did not move. It is given to the flow as explicit
-areas: core 339.120 x 84.510 um (28,659.0 um2, 313 rows), die 343.172 x
-88.793 um (30,471.3 um2, limit 30,472 um2). The release netlist has 5,699
-flops and 15,049.4 um2 with the SRAMs, 53.2% of the core.
+The RTL was frozen at commit 3e51742. It has changed three times since:
+
+| Commit | Change | Signed off by |
+| --- | --- | --- |
+| 0f95a43 | With LOOP_FREQ at its negative limit and a long capture the decision write address wrapped and overwrote the decisions nearest the mark, so detection stops at 20,992 decisions and sets DECISIONS bit 16 (LIMIT) | release 1.0 (991bddb) and release 1.1 (08cbf7f) |
+| 4f18f82 | Each SRAM is clocked through a clock gate of its own, for power (runs/power.rst) | the sign-off run of ec2b8cd; no release yet |
+| cdb826c | The decisions are aligned with the equalizer's main tap C[EQ_TAPS/2] (runs/alignment.rst) | the sign-off run of ec2b8cd; no release yet |
+
+The outline did not move. It is given to the flow as explicit areas: core
+339.120 x 84.510 um (28,659.0 um2, 313 rows), die 343.172 x 88.793 um
+(30,471.3 um2, limit 30,472 um2). The netlist of the sign-off run of
+ec2b8cd has 5,699 flops and 40,856 synthesized cells (signoff size, limit
+75,000). Its 43,106 placed cells (6,125.8 um2) and the SRAMs (9,831.4 um2)
+take 15,957.2 um2, 55.7% of the core.
 
 ## Open items
 
+- The hand-off check fails in the sign-off run of ec2b8cd (signoff/pending):
+  each Liberty view times scan_out[6]'s late clock-to-output early, by
+  5.8 ps at SS and 8.2 ps at FF, against a 5 ps bar. scan_out_buffer_6
+  stands beside the chain's last flop and drives about 86 um of wire to
+  the pin (24.9 ps at SS), which is the likely cause. Placing each scan_out
+  buffer at its pin has not been tried.
+- Hold at FF is +0.9 ps in the sign-off run of ec2b8cd (scan_in[0] to
+  u_regs.rb_addr[7] SI), where the ECO stage's own timing read +2.3 ps.
 - Release 1.2 is not released. Its first release run (0610192) failed
-  sign-off on one hold endpoint (-3.3 ps at FF); the ECO stage's second
-  round of 2ca0400 mends it on a copy of that run's build folder, but no
-  release run of 2ca0400 has run yet.
+  sign-off on one hold endpoint (-3.3 ps at FF), and the sign-off run of
+  ec2b8cd, which holds its changes, failed the hand-off check.
+- A control mutant survives the sign-off mutant check of ec2b8cd: the core
+  reset taken out of the clear of u_timing_loop.tau. By reading the RTL it
+  changes no output, since det_start loads tau before any step; it was not
+  proved equivalent (tb/README.rst).
+- The sector cases of known bits exist at 14 and 8 taps only; the other
+  equalizer lengths are covered by the model test on ideal sectors and by
+  the stage trace against the model.
+- doc/integration.rst says the early derate makes every early
+  clock-to-output of the views no later than the block's, but the hand-off
+  comparison lets an early arc be up to 5 ps later.
 - The ECO stage's trim steps by one BUFx2, about 21 ps. In the first
   release run it padded three channels that were 13 to 15 ps early; once
   routed, the channel means spread over 18.3 ps against 15.3 ps before the
@@ -188,10 +220,11 @@ flops and 15,049.4 um2 with the SRAMs, 53.2% of the core.
   +24.5 ps once they were routed (runs/clock_tree.rst, runs/release.rst).
   The spread meets its limit either way; a trim that pads only channels
   more than about 16 ps early has not been run.
-- Two clock nets have had no spacing rule since the tree step: one net of a
-  delay chain (clock_delay_986079) and the root net's part behind
-  repair_design's repeater wire5981, which stands on the root net 90 um
-  from the west edge.
+- Two clock nets had no spacing rule after the tree step in the first
+  release 1.2 run: one net of a delay chain (clock_delay_986079) and the
+  root net's part behind repair_design's repeater wire5981. In the
+  sign-off run of ec2b8cd one delay net of 214 has none (make
+  clock-report-final); the nets were not named there.
 - make sram-reset finds no access late in a reset, but no bench run lines a
   reset up with an access already issued, so the one access that the
   specification lets complete is never seen.
@@ -203,8 +236,9 @@ flops and 15,049.4 um2 with the SRAMs, 53.2% of the core.
   not split (C4), the SRAM lead is set against the register mean and not
   against each SRAM's own registers (C6), and a delay pad once added is not
   taken out (C12).
-- The tree is balanced at SS only. The routed spread is 37.4 ps at SS and
-  grows to 41.7 ps at TT and 44.3 ps at FF.
+- The tree is balanced at SS only. In the sign-off run of ec2b8cd the
+  routed spread is 51.7 ps at SS, 45.2 ps at TT and 43.4 ps at FF; in
+  release 1.1 it was 37.4, 41.7 and 44.3 ps.
 - From the tree step to the routed block, data inputs lost 23.6 ps of hold
   slack at the 1% point (runs/hold.rst), more than the 10 ps repair margin;
   global routing's repair and the ECO stage cover the tail.
@@ -221,14 +255,14 @@ flops and 15,049.4 um2 with the SRAMs, 53.2% of the core.
   in the release 1.0 run, 33.7 minutes in the release 1.1 run).
 - The reset exceptions of the shift mode stay, because the flow does not
   repair hold on the test-mode reset paths (runs/exceptions.rst).
-- One mutant survives (a constant bit in u_equalizer.pair_carry); it changes
-  no output, as tb/README.rst shows.
-- The rtl check proves 6,097 of 6,129 registers; 32 compare points
+- One more mutant survives (a constant bit in u_equalizer.pair_carry); it
+  changes no output, as tb/README.rst shows.
+- The rtl check proves 6,104 of 6,136 registers; 32 compare points
   (u_branch_metric.square among them) rest on random simulation only.
 - No view is compared by `signoff run` ([[rebuilt]] lists none); the
   hand-off views are built by make handoff and never committed.
-- Placed cells are 42,976, below the plan's 50,000, mostly because hold
-  repair adds 797 buffers where it added 4,681 in the first run.
+- Placed cells are 43,106, below the plan's 50,000, mostly because hold
+  repair adds far fewer buffers than the 4,681 of the first run.
 - Some tables of doc/integration.rst come from earlier runs, as each
   table says.
 
@@ -259,7 +293,7 @@ checkout; `make` rebuilds every result from committed files.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the reset, loop-latency, stage-trace and SRAM reset checks with their negative tests, the SRAM access counts, the flow through placement, and on the placed database the floorplan and scan check, the Vt mix, fanout and scan shift checks (with negatives for the first three) and `signoff run --early` |
+| `make test` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the reset, loop-latency, stage-trace and SRAM reset checks with their negative tests, the SRAM access counts, the sector cases at 8 taps (make bench-sector-taps), the flow through placement, and on the placed database the floorplan and scan check, the Vt mix, fanout and scan shift checks (with negatives for the first three) and `signoff run --early` |
 | `make signoff` | the flow from this checkout to GDS, the full `signoff run`, and every own check with its negative test on the final database |
 | `make handoff` | GDS, abstract LEF, Liberty at SS and FF (one corner a session), netlist, SPEF and the SDC of each mode, in build/handoff, each read back and the Liberty's port timing compared with the block's; it runs among the own checks of make signoff |
 | `make bench` | the twelve testbench runs in Verilator, outside sign-off |
