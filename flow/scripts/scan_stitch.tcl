@@ -1,4 +1,5 @@
-# eight chains stitched by placement: 0 to 6 on core_clk flops, 7 on apb_clk flops
+# eight chains stitched by placement: 0 to 6 on core_clk flops, 7 on apb_clk flops; then each output
+# port's buffer at its pin
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -200,3 +201,39 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
     utl::info FLW 923 "scan stitch: chain $chain holds [llength $flops] flops on [dict get $clock_of [lindex $flops 0]]"
 }
+
+# Each output port's buffer stands at its pin. Placed by the wires alone, a scan_out buffer stayed beside
+# its chain's last flop, up to 86 um from the pin, and the Liberty views timed the longest such port net's
+# output up to 8.2 ps earlier than the block's own timing (runs/release.rst). On the point of the core edge
+# nearest its pin, the port net is a few um long; the detailed placer legalizes the buffer there.
+set core [$block getCoreArea]
+set moved 0
+foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "OUTPUT"} {
+        continue
+    }
+    set net [$port getNet]
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 1} {
+        utl::error FLW 924 "port buffers: [$port getName] is not driven by a cell of its own"
+    }
+    set buffer [$driver getInst]
+    set master [$buffer getMaster]
+    # a constant output has no arc to time
+    if {[string match TIE* [$master getName]]} {
+        continue
+    }
+    if {![string match BUF* [$master getName]]} {
+        utl::error FLW 925 "port buffers: [$port getName] is driven by [$buffer getName], not a buffer"
+    }
+    lassign [$port getFirstPinLocation] found pin_x pin_y
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($pin_y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    lassign [$buffer getLocation] old_x old_y
+    $buffer setLocation $x $y
+    incr moved
+    utl::info FLW 926 [format "port buffers: %s for %s moved %.1f um to (%.1f, %.1f)" [$buffer getName] \
+        [$port getName] [expr {(abs($x - $old_x) + abs($y - $old_y)) / double([$block getDbUnitsPerMicron])}] \
+        [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+}
+utl::info FLW 927 "port buffers: $moved output buffers at their pins"
