@@ -19,9 +19,10 @@ sequencing, the memories, the floorplan and the clocking.
 Top-level parameter
 -------------------
 
-``EQ_TAPS`` sets the equalizer length, from 8 to 14. It changes area only.
-Throughput, latency and the register map do not depend on it, except that
-coefficient registers exist for ``EQ_TAPS`` taps. The value is set from the
+``EQ_TAPS`` sets the equalizer length, from 8 to 14. It also places the main
+tap and the first decision step (see Phase accumulator), so a fragment takes
+one cycle more for each tap. Throughput and the register map do not depend on
+it, except that coefficient registers exist for ``EQ_TAPS`` taps. The value is set from the
 cell count at the first synthesis (see Floorplan).
 
 Fragment sequence
