@@ -85,6 +85,15 @@ registers, with 16 M5 tracks between pins. The 36 fe pins then span 26.9 um
 placer inside a 30 um window, both groups had been packed on neighbouring
 tracks at x = 183 to 187 um, partly over D0.
 
+Each output port's buffer stands at its pin. After global placement the
+place stage moves the buffer of every output port to the point of the core
+edge nearest its pin, and the detailed placer legalizes it there
+(flow/scripts/scan_stitch.tcl); a constant output keeps its tie cell. The
+port net is then a few um long. The hand-off Liberty views time an output
+whose port net is long earlier than the block's own timing does.
+In the sign-off run of 02276d8 every output's buffer stands within 4.2 um of
+its pin (runs/release.rst, Sign-off run of the port buffers).
+
 Power grid
 ----------
 

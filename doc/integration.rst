@@ -269,7 +269,7 @@ chains of 795 and three of 796, and chain 7 holds the 131 apb_clk flops, so
 no chain mixes clocks. Every chain inverts, because the scan flops have only
 an inverted output. The last flop of a chain also feeds logic, so each
 scan_out port is driven by a buffer of its own, which keeps the port's load
-off that flop. The SRAMs hold chip enable low while scan_en is high.
+off that flop and, like every output port's buffer, stands at the pin. The SRAMs hold chip enable low while scan_en is high.
 
 SRAM models
 -----------

@@ -396,3 +396,15 @@ without taps, fill or decap.
      - 43,106
      - 6,125.8
      - release.rst
+   * - output port buffers at their pins
+     - 02276d8 (make signoff --record, clean checkout, empty folder; SIGNOFF PASS, every own check passing)
+     - 14
+     - GDS, signoff run, own checks
+     - +29.2
+     - 0
+     - +2.1
+     - 0
+     - 0 router, 0 deck
+     - 42,892
+     - 6,112.6
+     - release.rst

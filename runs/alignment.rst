@@ -31,8 +31,10 @@ Equalizer and Phase accumulator):
   The fitted taps now peak at C[EQ_TAPS / 2] for every EQ_TAPS from 8 to
   14, where they peaked at C[EQ_TAPS / 2 - 2] before.
 
-The layout of the repaired RTL was signed off by the run of ec2b8cd
-(runs/release.rst, Sign-off runs of the decision alignment).
+The run of ec2b8cd gave SIGNOFF PASS on the repaired RTL, but its hand-off
+check failed (runs/release.rst, Sign-off runs of the decision alignment).
+The run of 02276d8 signed it off, with every own check passing
+(runs/release.rst, Sign-off run of the port buffers).
 
 Commit a501869 adds the sector cases of known bits (tests/cases/README.rst,
 Sector cases) to the offsets run of the testbench, and ``make

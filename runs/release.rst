@@ -552,3 +552,81 @@ pin, and its wire adds 24.9 ps at SS. The miss is listed in signoff/pending
 and stays open. A copy of the run of 913f5a2's build folder, given the ECO
 stage of ec2b8cd, gave the same final netlist and the same figures.
 make signoff ended with status 2, at 11:30, because of the handoff check.
+
+Sign-off run of the port buffers
+--------------------------------
+
+Commit 02276d8 places each output port's buffer at its pin: after the scan
+stitch, the place stage's hook moves the buffer of every output port that a
+buffer drives to the point of the core edge nearest its pin, and the
+detailed placer legalizes it there (flow/scripts/scan_stitch.tcl). Its
+synthesis and floorplan have the inputs of ec2b8cd. The run is one `make
+signoff SIGNOFF_FLAGS=--record` from a clean checkout beside the locked
+limits into an empty build folder, at 8 threads, in a bare environment (env
+-i with PATH, FLOW_HOME, PDK_ROOT, PYTHON_EXE and an empty HOME). It
+started at 15:10 and make signoff ended with status 0 after 1 h 56 min.
+
+The place stage moved 76 output buffers, the scan_out buffers by 21.4 to
+83.2 um; the constant output apb_prdata[30] keeps its tie cell. The
+detailed placer displaced no cell by more than 10.6 um. On the final
+database every output port's buffer stands within 4.2 um of its pin::
+
+   SIGNOFF PASS smr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   lock            3 of 3 items passed
+   setup/SS        +29.2 ps (func; u_core_reset_sync.pin_sampled[1] to u_search.u_result_gate ENA)
+   hold/FF          +2.1 ps (func and shift; u_branch_metric.difference[22][2] to
+                   u_branch_metric.g_whitened[3].value[8] SI)
+   port skew       19.1 ps at SS on 85 core_clk port registers; 30.2 ps worst (shift, SS, limit 500)
+   clock           skew 56.6 ps, slew 35.4 ps at TT
+   electrical      19 of 19 items, no pin over the slew limit, worst 253.3 ps at SS
+   ir              0.57% (3.97 mV) on VDD, 0.53% (3.68 mV) on VSS
+   power           34.17 mW on the workload, clock network 2.48 mW, SRAMs 22.20 mW
+   placed cells    42,892, 6,112.6 um2, wire 337,694 um, 0 router violations
+   synth cells     40,856 (size, limit 75,000)
+   mutants         96.7% of 30, 95.0% of 20 in control; coverage 99.8% lines, 99.7% branches
+
+Hold repair inserted 629 buffers at the tree step and 231 at global
+routing. Global routing ended with no overflow and setup at +4.3 ps on its
+estimates. The ECO stage's first round padded four clock taps with one
+BUFx2 each (c2, c4, c6 and c7, 12.3 to 17.9 ps early), moved 13 cells to
+another Vt and added 18 cells::
+
+   corner check                before  count      after  count
+   slow   setup                 25.63      0      29.18      0
+   slow   hold                   2.70      0       8.13      0
+   fast   hold                 -10.62      6      -0.65      2
+   nets rerouted 70, router violations 0, antenna violations 0
+
+The second round, on a fresh extraction, read hold at +1.73 ps, moved two
+flops to RVT for +2.10 ps and kept placement and wires. make
+clock-report-final on the final database: core_clk register spread 58.5 ps
+at SS, 49.3 ps at TT and 50.0 ps at FF; the SRAMs are clocked 98.1 to
+125.2 ps ahead of the register mean at SS; clock pin slew 35.4 ps at TT.
+make own-checks, in the same run::
+
+   check-floorplan-final: PASS        test-check-floorplan: PASS
+   scan-shift: PASS                   test-scan-shift: PASS
+   reset-sim: PASS                    test-reset-sim: PASS
+   loop-latency: PASS                 test-loop-latency: PASS
+   stage-trace: PASS                  test-stage-trace: PASS
+   sram-reset: PASS                   test-sram-reset: PASS
+   vt-mix: PASS                       test-vt-mix: PASS
+   fanout: PASS                       test-fanout: PASS
+   handoff: PASS
+
+All 656 Liberty arcs of each view are within 5 ps of the block's own
+timing. The worst late output arcs read 0.57 ps early at SS
+(ldpc_data[24]) and 0.56 ps early at FF; scan_out[6]'s late arcs read 0.27
+and 0.24 ps early at SS, against 5.8 ps in the run of ec2b8cd::
+
+   group        check   arcs  Liberty (ps)        block (ps)          worst (ps)  at
+   apb output   late      68     250.9 to    286.8     251.2 to    287.2      -0.48  apb_prdata[18]
+   ldpc output  late      68     509.8 to    550.5     510.1 to    550.8      -0.57  ldpc_data[24]
+   scan output  late      16     279.3 to    601.0     279.6 to    601.4      -0.33  scan_out[1]
+   liberty SS: PASS, 656 arcs within 5.0 ps of the block
+   liberty FF: PASS, 656 arcs within 5.0 ps of the block
+
+runs/signoff.csv and runs/layout.png come from this run; make layout-png
+and make clock-report-final ran afterwards on its build folder and called
+the flow for no stage.

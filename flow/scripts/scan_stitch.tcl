@@ -202,10 +202,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
     utl::info FLW 923 "scan stitch: chain $chain holds [llength $flops] flops on [dict get $clock_of [lindex $flops 0]]"
 }
 
-# Each output port's buffer stands at its pin. Placed by the wires alone, a scan_out buffer stayed beside
-# its chain's last flop, up to 86 um from the pin, and the Liberty views timed the longest such port net's
-# output up to 8.2 ps earlier than the block's own timing (runs/release.rst). On the point of the core edge
-# nearest its pin, the port net is a few um long; the detailed placer legalizes the buffer there.
+# Each output port's buffer stands at its pin, on the point of the core edge nearest it, so that the port
+# net is a few um long: the hand-off Liberty views time an output whose port net is long earlier than the
+# block's own timing does. The detailed placer legalizes the buffer there.
 set core [$block getCoreArea]
 set moved 0
 foreach port [$block getBTerms] {

@@ -13,14 +13,14 @@ SS corner.
 
 The present RTL, with the SRAM clock gates of release 1.2 and the
 decisions aligned with the equalizer's main tap, is signed off by one `make
-signoff SIGNOFF_FLAGS=--record` of commit ec2b8cd from a clean checkout
+signoff SIGNOFF_FLAGS=--record` of commit 02276d8 from a clean checkout
 into an empty build folder: SIGNOFF PASS with 28 checks passing and six not
-applicable (frozen, antenna, rebuilt, levels, faults, record)
-(runs/release.rst, Sign-off runs of the decision alignment). Every own
-check and negative test of that run passed but one: the hand-off check,
-whose Liberty views time scan_out[6] up to 8.2 ps early against a 5 ps
-bar. It is listed in signoff/pending, and it and the other open items are
-listed below. runs/signoff.csv and runs/layout.png come from that run. The
+applicable (frozen, antenna, rebuilt, levels, faults, record), and every
+own check and negative test passing, the hand-off check among them
+(runs/release.rst, Sign-off run of the port buffers). The commits after
+02276d8 change documents, records and one comment of the place stage's
+hook (flow/scripts/scan_stitch.tcl) only. runs/signoff.csv and
+runs/layout.png come from that run. The open items are listed below. The
 last release is 1.1 (commit 08cbf7f); release 1.0 (991bddb) and 1.1 stay
 buildable at their commits.
 
@@ -108,39 +108,40 @@ Its other figures met every target of the release. The second round of
 2ca0400 was then run on a copy of that run's build folder: it read -3.9 ps
 on the same endpoint, buffered it, and signoff passed 28 checks there, all
 but its record check, whose runs/signoff.csv was then release 1.1's. That
-candidate is not a release run. The sign-off run of ec2b8cd, which holds
-these changes and the decision alignment, passed signoff from a clean
-checkout (last column below), but its hand-off check failed, so no release
-is named from it.
+candidate is not a release run. The sign-off run of 02276d8, which holds
+these changes, the decision alignment and the output port buffers at their
+pins, passed signoff and every own check from a clean checkout (last
+column below); no release has been named from it.
 
-| Figure | Release 1.1 | First release run (0610192) | Candidate (2ca0400) | Sign-off run (ec2b8cd) | Target of release 1.2 |
+| Figure | Release 1.1 | First release run (0610192) | Candidate (2ca0400) | Sign-off run (02276d8) | Target of release 1.2 |
 | --- | --- | --- | --- | --- | --- |
-| Power on the workload | 53.37 mW | 34.14 mW | 34.14 mW | 34.19 mW | at most 36 mW |
+| Power on the workload | 53.37 mW | 34.14 mW | 34.14 mW | 34.17 mW | at most 36 mW |
 | SRAMs' own power (signoff's SRAM power less 3 mW each) | 19.76 mW | 1.20 mW | 1.20 mW | 1.20 mW | at most 2.0 mW |
-| clock_power_mw | 3.29 mW | 2.54 mW | 2.54 mW | 2.49 mW | not above 3.29 mW |
+| clock_power_mw | 3.29 mW | 2.54 mW | 2.54 mW | 2.48 mW | not above 3.29 mW |
 | Builder's clock buffers (make power-split) | 2.45 mW | 1.76 mW | | not run | next cause |
-| Setup at SS / hold at FF | +31.7 ps / +4.2 ps | +24.5 ps / -3.3 ps | +27.8 ps / +2.6 ps | +29.1 ps / +0.9 ps | at least +20 ps / not negative |
-| core_clk register spread at SS, routed | 37.4 ps | 48.3 ps | | 51.7 ps | at most 60 ps |
-| SRAM lead at SS, routed | 104.7 to 116.7 ps | 113.5 to 120.9 ps | | 112.7 to 121.9 ps | 90 to 130 ps |
-| Hold buffers, tree step / global routing | 610 / 184 | 577 / 141 | 577 / 141 | 638 / 132 | at most 1,000 in all |
-| SLVT share | 12.8% | 9.3% | | 11.3% | at most 35% |
-| Placed cells | 42,976 | 42,487 | 42,490 | 43,106 | |
-| IR drop | 0.80% | 0.59% | 0.59% | 0.64% | 3% |
+| Setup at SS / hold at FF | +31.7 ps / +4.2 ps | +24.5 ps / -3.3 ps | +27.8 ps / +2.6 ps | +29.2 ps / +2.1 ps | at least +20 ps / not negative |
+| core_clk register spread at SS, routed | 37.4 ps | 48.3 ps | | 58.5 ps | at most 60 ps |
+| SRAM lead at SS, routed | 104.7 to 116.7 ps | 113.5 to 120.9 ps | | 98.1 to 125.2 ps | 90 to 130 ps |
+| Hold buffers, tree step / global routing | 610 / 184 | 577 / 141 | 577 / 141 | 629 / 231 | at most 1,000 in all |
+| SLVT share | 12.8% | 9.3% | | 11.5% | at most 35% |
+| Placed cells | 42,976 | 42,487 | 42,490 | 42,892 | |
+| IR drop | 0.80% | 0.59% | 0.59% | 0.57% | 3% |
 
 Figures of the first release run come from its signoff report, make
 clock-report-final, make clock-power and make power-split on its build
-folder; those of the sign-off run of ec2b8cd from its signoff report, its
+folder; those of the sign-off run of 02276d8 from its signoff report, its
 flow logs (RSZ-0032), make vt-mix and make clock-report-final (spread
-45.2 ps at TT and 43.4 ps at FF); those of the candidate from its signoff report, and its clock tree
+49.3 ps at TT and 50.0 ps at FF); those of the candidate from its signoff report, and its clock tree
 is the first run's, since the second round touched six data nets. Every
-own check and negative test passed in both. The SRAMs' own power is
+own check and negative test passed in the first release run, in the
+candidate and in the sign-off run of 02276d8. The SRAMs' own power is
 accounted for: 0.280 mW on their clock pins for 3,270 access cycles at
 2.69 pJ, 0.902 mW leakage and 0.014 mW on the other pins.
 
 ## Targets and results
 
-Figures come from the sign-off run of commit ec2b8cd (runs/release.rst,
-Sign-off runs of the decision alignment) unless another run is named. Every figure that involves the SRAMs rests on
+Figures come from the sign-off run of commit 02276d8 (runs/release.rst,
+Sign-off run of the port buffers) unless another run is named. Every figure that involves the SRAMs rests on
 their typical-only view and is an estimate.
 
 | Target | Limit | Measured | Source |
@@ -148,29 +149,29 @@ their typical-only view and is an estimate.
 | Bit-exact against the reference model | every bench run | 12 of 12 runs pass on the RTL, and on the synthesized and final netlists; every decision of the sector cases that stands for a sector bit equals it | signoff bench (16 of 16), gatesim (24 of 24) |
 | Fragment cycles, full capture, 1,024 window | at most 24,000 | 22,977 | signoff goals (bench workload) |
 | Decision capacity | D0 and D1 never overrun | detection stops at 20,992 decisions with LIMIT set; 23,436 cycles at LOOP_FREQ -2^23 | bench satbm (decision_limit) |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | +29.1 ps at SS in func (u_core_reset_sync.pin_sampled[1] to the enable of u_search.u_result_gate); release 1.1 +31.7 ps | signoff slack |
-| Hold at FF, 8 ps uncertainty | no negative slack | +0.9 ps at FF in func and shift (scan_in[0] to u_regs.rb_addr[7] SI); release 1.1 +4.2 ps | signoff slack |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | +29.2 ps at SS in func (u_core_reset_sync.pin_sampled[1] to the enable of u_search.u_result_gate); release 1.1 +31.7 ps | signoff slack |
+| Hold at FF, 8 ps uncertainty | no negative slack | +2.1 ps at FF in func and shift (u_branch_metric.difference[22][2] to u_branch_metric.g_whitened[3].value[8] SI); release 1.1 +4.2 ps | signoff slack |
 | APB clock | 200 MHz, asynchronous | met in every mode and corner | signoff slack, crossings (10 of 10) |
-| I/O budgets and port skew | 400 ps fe, 450 ps link, 2.5 ns APB, 50 ps port skew | budgets met; port skew 17.6 ps at SS on 85 core_clk port registers (release 1.1 14.3 ps) | signoff sdc, slack, clocks |
+| I/O budgets and port skew | 400 ps fe, 450 ps link, 2.5 ns APB, 50 ps port skew | budgets met; port skew 19.1 ps at SS on 85 core_clk port registers (release 1.1 14.3 ps) | signoff sdc, slack, clocks |
 | Timing loop and stage latencies | at most 14 cycles, each stage as the model | 11 cycles; every stage register equal to the model's trace for EQ_TAPS 8 to 14 | make loop-latency, make stage-trace |
 | Fanout in the detection pipeline | at most 24 loads after routing | 24 (worst pipeline net, net5374 from u_branch_metric.g_metric_shift[2].value[2]) | make fanout |
-| SLVT share | at most 35% of cells | 11.3% of 43,106 cells | make vt-mix |
-| Static IR drop, SRAMs at 3 mW | at most 3% per rail | 0.64% (4.49 mV) on VDD, 0.59% (4.12 mV) on VSS, fed from the M9 pins | signoff ir |
+| SLVT share | at most 35% of cells | 11.5% of 42,892 cells | make vt-mix |
+| Static IR drop, SRAMs at 3 mW | at most 3% per rail | 0.57% (3.97 mV) on VDD, 0.53% (3.68 mV) on VSS, fed from the M9 pins | signoff ir |
 | Layers | signals on M1 to M7, M8 and M9 power | pass | signoff routing, make check-floorplan-final |
 | Outline | frozen at RTL freeze, die area at most 30,472 um2 | core 339.120 x 84.510 um (313 rows), die 343.172 x 88.793 um (30,471.3 um2) | signoff goals, make check-floorplan-final |
 | Pins, macro orientation, keep-outs | per the plan, fe and ldpc pins off the SRAMs | pass; fe and ldpc on M5 every 0.768 um between S3 and D0 | make check-floorplan-final |
 | Scan | full scan, 8 chains, chain 7 on apb_clk | 8 chains (4 x 795 + 3 x 796 on core_clk, 131 on apb_clk), 5,699 flops, shift simulation exact | make scan-shift |
 | Four-state reset | no control output unknown after reset | none | make reset-sim |
-| Placed cells | about 50,000 | 43,106 (no taps or fill), 6,125.8 um2; hold repair added 638 buffers at the tree step and 132 at global routing | signoff placement |
-| Power, workload at 1 GHz | reported | 34.2 mW, of which 22.2 mW in the SRAMs (21 mW of it the specification's allowance) and 2.49 mW in the clock network | signoff power |
+| Placed cells | about 50,000 | 42,892 (no taps or fill), 6,112.6 um2; hold repair added 629 buffers at the tree step and 231 at global routing | signoff placement |
+| Power, workload at 1 GHz | reported | 34.2 mW, of which 22.2 mW in the SRAMs (21 mW of it the specification's allowance) and 2.48 mW in the clock network | signoff power |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.7% branches | signoff coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (survivors in tb/README.rst) | signoff mutants |
 | DRC | no class beyond a stock block's | pass (258 rules, no marker beyond a stock block's) | signoff drc |
-| Clock slew | 60 ps at TT | 33.1 ps at the register clock pins; release 1.1 25.4 ps | signoff clocks |
-| Slew and port buffers | Liberty limits, a buffer at every port | no pin over, worst 296.8 ps at SS; every port buffered | signoff electrical |
+| Clock slew | 60 ps at TT | 35.4 ps at the register clock pins; release 1.1 25.4 ps | signoff clocks |
+| Slew and port buffers | Liberty limits, a buffer at every port | no pin over, worst 253.3 ps at SS; every port buffered, each output's buffer within 4.2 um of its pin | signoff electrical |
 | RTL against the final netlist | proved or matched | pass: 6,104 of 6,136 registers proved, 32 compare points on random cycles only, 0 differences in 64 random runs | signoff rtl |
-| Hand-off views | read back, Liberty within 5 ps of the block | open: LEF 177 pins, GDS 177 pins labelled; Liberty 654 of 656 arcs within 5 ps at SS and at FF, scan_out[6]'s late arcs 5.8 ps early at SS and 8.2 ps at FF (signoff/pending) | make handoff |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | signoff run in make signoff |
+| Hand-off views | read back, Liberty within 5 ps of the block | pass: LEF 177 pins, GDS 177 pins labelled; Liberty 656 of 656 arcs within 5 ps at SS and at FF, late outputs at most 0.57 ps early | make handoff |
+| Sign-off | SIGNOFF PASS and every own check | SIGNOFF PASS, 28 passed; every own check and negative test passed | signoff run and own checks in make signoff |
 
 ## RTL
 
@@ -179,30 +180,28 @@ The RTL was frozen at commit 3e51742. It has changed three times since:
 | Commit | Change | Signed off by |
 | --- | --- | --- |
 | 0f95a43 | With LOOP_FREQ at its negative limit and a long capture the decision write address wrapped and overwrote the decisions nearest the mark, so detection stops at 20,992 decisions and sets DECISIONS bit 16 (LIMIT) | release 1.0 (991bddb) and release 1.1 (08cbf7f) |
-| 4f18f82 | Each SRAM is clocked through a clock gate of its own, for power (runs/power.rst) | the sign-off run of ec2b8cd; no release yet |
-| cdb826c | The decisions are aligned with the equalizer's main tap C[EQ_TAPS/2] (runs/alignment.rst) | the sign-off run of ec2b8cd; no release yet |
+| 4f18f82 | Each SRAM is clocked through a clock gate of its own, for power (runs/power.rst) | the sign-off run of 02276d8; no release yet |
+| cdb826c | The decisions are aligned with the equalizer's main tap C[EQ_TAPS/2] (runs/alignment.rst) | the sign-off run of 02276d8; no release yet |
 
 The outline did not move. It is given to the flow as explicit areas: core
 339.120 x 84.510 um (28,659.0 um2, 313 rows), die 343.172 x 88.793 um
 (30,471.3 um2, limit 30,472 um2). The netlist of the sign-off run of
-ec2b8cd has 5,699 flops and 40,856 synthesized cells (signoff size, limit
-75,000). Its 43,106 placed cells (6,125.8 um2) and the SRAMs (9,831.4 um2)
-take 15,957.2 um2, 55.7% of the core.
+02276d8 has 5,699 flops and 40,856 synthesized cells (signoff size, limit
+75,000). Its 42,892 placed cells (6,112.6 um2) and the SRAMs (9,831.4 um2)
+take 15,944.0 um2, 55.6% of the core.
 
 ## Open items
 
-- The hand-off check fails in the sign-off run of ec2b8cd (signoff/pending):
-  each Liberty view times scan_out[6]'s late clock-to-output early, by
-  5.8 ps at SS and 8.2 ps at FF, against a 5 ps bar. scan_out_buffer_6
-  stands beside the chain's last flop and drives about 86 um of wire to
-  the pin (24.9 ps at SS), which is the likely cause. Placing each scan_out
-  buffer at its pin has not been tried.
-- Hold at FF is +0.9 ps in the sign-off run of ec2b8cd (scan_in[0] to
-  u_regs.rb_addr[7] SI), where the ECO stage's own timing read +2.3 ps.
+- Hold at FF is +2.1 ps in the sign-off run of 02276d8 (a shift path into
+  u_branch_metric.g_whitened[3].value[8] SI); the ECO stage's own timing
+  read +2.10 ps as well.
+- The core_clk register spread is 58.5 ps at SS in the sign-off run of
+  02276d8, within the 60 ps of release 1.2's targets by 1.5 ps.
 - Release 1.2 is not released. Its first release run (0610192) failed
-  sign-off on one hold endpoint (-3.3 ps at FF), and the sign-off run of
-  ec2b8cd, which holds its changes, failed the hand-off check.
-- A control mutant survives the sign-off mutant check of ec2b8cd: the core
+  sign-off on one hold endpoint (-3.3 ps at FF); the sign-off run of
+  02276d8, which holds its changes, meets its targets, but no release has
+  been named from it.
+- A control mutant survives the sign-off mutant check of 02276d8: the core
   reset taken out of the clear of u_timing_loop.tau. By reading the RTL it
   changes no output, since det_start loads tau before any step; it was not
   proved equivalent (tb/README.rst).
@@ -223,8 +222,8 @@ take 15,957.2 um2, 55.7% of the core.
 - Two clock nets had no spacing rule after the tree step in the first
   release 1.2 run: one net of a delay chain (clock_delay_986079) and the
   root net's part behind repair_design's repeater wire5981. In the
-  sign-off run of ec2b8cd one delay net of 214 has none (make
-  clock-report-final); the nets were not named there.
+  sign-off run of 02276d8 one delay net of 189 has none (make
+  clock-report-final); the net was not named there.
 - make sram-reset finds no access late in a reset, but no bench run lines a
   reset up with an access already issued, so the one access that the
   specification lets complete is never seen.
@@ -236,8 +235,8 @@ take 15,957.2 um2, 55.7% of the core.
   not split (C4), the SRAM lead is set against the register mean and not
   against each SRAM's own registers (C6), and a delay pad once added is not
   taken out (C12).
-- The tree is balanced at SS only. In the sign-off run of ec2b8cd the
-  routed spread is 51.7 ps at SS, 45.2 ps at TT and 43.4 ps at FF; in
+- The tree is balanced at SS only. In the sign-off run of 02276d8 the
+  routed spread is 58.5 ps at SS, 49.3 ps at TT and 50.0 ps at FF; in
   release 1.1 it was 37.4, 41.7 and 44.3 ps.
 - From the tree step to the routed block, data inputs lost 23.6 ps of hold
   slack at the 1% point (runs/hold.rst), more than the 10 ps repair margin;
@@ -261,7 +260,7 @@ take 15,957.2 um2, 55.7% of the core.
   (u_branch_metric.square among them) rest on random simulation only.
 - No view is compared by `signoff run` ([[rebuilt]] lists none); the
   hand-off views are built by make handoff and never committed.
-- Placed cells are 43,106, below the plan's 50,000, mostly because hold
+- Placed cells are 42,892, below the plan's 50,000, mostly because hold
   repair adds far fewer buffers than the 4,681 of the first run.
 - Some tables of doc/integration.rst come from earlier runs, as each
   table says.
