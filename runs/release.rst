@@ -630,3 +630,12 @@ and 0.24 ps early at SS, against 5.8 ps in the run of ec2b8cd::
 runs/signoff.csv and runs/layout.png come from this run; make layout-png
 and make clock-report-final ran afterwards on its build folder and called
 the flow for no stage.
+
+Commit ab28248 rewords the comment of the place stage's hook and changes
+documents and records only. One more `make signoff SIGNOFF_FLAGS=--record`
+of it, from a clean checkout into an empty build folder at 8 threads in the
+same bare environment, started at 17:41. Its 4_cts.odb, 6_final.odb and
+6_final.v have the same SHA-1 as those of the run of 02276d8, signoff
+printed the same SIGNOFF PASS line and the same figures, its runs/signoff.csv
+is the same, and every own check and negative test passed; make signoff
+ended with status 0 after 2 h 18 min.

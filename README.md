@@ -17,9 +17,10 @@ signoff SIGNOFF_FLAGS=--record` of commit 02276d8 from a clean checkout
 into an empty build folder: SIGNOFF PASS with 28 checks passing and six not
 applicable (frozen, antenna, rebuilt, levels, faults, record), and every
 own check and negative test passing, the hand-off check among them
-(runs/release.rst, Sign-off run of the port buffers). The commits after
-02276d8 change documents, records and one comment of the place stage's
-hook (flow/scripts/scan_stitch.tcl) only. runs/signoff.csv and
+(runs/release.rst, Sign-off run of the port buffers). A second such run,
+of commit ab28248, whose flow differs only in one comment of the place
+stage's hook, gave the same final database, netlist and figures, and every
+own check passed again. The commits after ab28248 change records only. runs/signoff.csv and
 runs/layout.png come from that run. The open items are listed below. The
 last release is 1.1 (commit 08cbf7f); release 1.0 (991bddb) and 1.1 stay
 buildable at their commits.
